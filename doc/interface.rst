@@ -1,0 +1,510 @@
+Spritsail-DME interface
+=======================
+
+Spritsail-DME takes the DFE's sample port, measures energy and channel
+occupancy on 16 LBT subbands, searches the SSB band of four carriers for PSS
+and for the SSS of configured cells, accumulates RSRP and reports over a 32-bit
+message channel. This document gives what is seen at the ports: the port list,
+the message packets, the configuration registers, the reports and the outcome
+wherever two requests meet on one address or resource. Clocking, floorplan and
+budgets are in the plan.
+
+Ports
+-----
+
+Every functional port is sampled or driven by a register on ``clk_ref``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Function
+   * - ``clk_ref``
+     - in
+     - 1
+     - 1105.92 MHz reference clock
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous reset, active low
+   * - ``smp_valid``
+     - in
+     - 1
+     - a sample is presented in this cycle
+   * - ``smp_i``, ``smp_q``
+     - in
+     - 16 each
+     - two's complement I and Q
+   * - ``smp_tag``
+     - in
+     - 5
+     - stream tag
+   * - ``msg_in_valid``, ``msg_in_data``
+     - in
+     - 1, 32
+     - inbound message word
+   * - ``msg_in_ready``
+     - out
+     - 1
+     - the block takes the inbound word in this cycle
+   * - ``msg_out_valid``, ``msg_out_data``
+     - out
+     - 1, 32
+     - outbound report word
+   * - ``msg_out_ready``
+     - in
+     - 1
+     - the controller takes the outbound word in this cycle
+   * - ``ed_flag``
+     - out
+     - 16
+     - energy-detect decision of each subband
+   * - ``scan_clk``
+     - in
+     - 1
+     - scan shift clock, 100 MHz, used only when ``scan_mode`` is high
+   * - ``scan_mode``, ``scan_en``
+     - in
+     - 1 each
+     - scan mode and shift enable, low in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16 each
+     - scan chain ends
+
+A word moves on a message channel at a rising ``clk_ref`` edge at which both
+valid and ready are high. The sender holds valid and data until then. The
+block drives ``msg_in_ready`` and ``msg_out_valid`` from registers.
+
+Sample port
+-----------
+
+A sample is taken at every rising ``clk_ref`` edge at which ``smp_valid`` is
+high. The port has no back-pressure and takes one sample in every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tag
+     - Stream
+     - Rate
+     - Destination
+   * - 0 to 15
+     - subband ``tag`` of carrier ``tag / 4``
+     - 30.72 Msps
+     - energy unit
+   * - 16 to 19
+     - SSB band of carrier ``tag - 16``
+     - 7.68 Msps
+     - sample buffer of that carrier
+   * - 20 to 31
+     - none
+     -
+     - dropped and counted in ``dropped_samples``
+
+The nominal streams fill 47.2% of the cycles. Any pattern of valid cycles and
+tags is accepted, including samples of one stream in consecutive cycles.
+
+Energy detection
+~~~~~~~~~~~~~~~~
+
+Each subband sample gives the power ``p = i*i + q*q`` (32 bits, unsigned).
+The energy-detect window is 276 samples of the subband (9 us at 30.72 Msps).
+Windows are consecutive and start with the first sample of the subband after
+reset. At the end of a window its energy ``E`` (41 bits) is compared with the
+subband's ``ED_THRESHOLD``, and the decision is busy when
+``E[40:9] >= ED_THRESHOLD``. ``ed_flag[s]`` shows the decision of the last
+window of subband ``s``, and is low until the first window ends.
+
+The flag changes at most 16 ``clk_ref`` cycles after the edge that takes the
+window's last sample at the port.
+
+RSSI
+~~~~
+
+Each subband sums ``p`` over consecutive windows of ``RSSI_WINDOW`` samples
+(48-bit sum). At the end of a window the sum is kept as the subband's RSSI
+and the subband's window count is incremented. A window length of 0 stops the
+subband's RSSI. A write to ``RSSI_WINDOW`` restarts the subband's window at
+its next sample.
+
+Occupancy statistics
+~~~~~~~~~~~~~~~~~~~~
+
+The energy-detect decisions of a subband form runs of equal decisions. A run
+of ``L`` windows ends when the decision changes, and bin ``min(L, 32) - 1`` of
+the subband's idle histogram (decision idle) or busy histogram (decision busy)
+is incremented, saturating at ``2**32 - 1``. The first run starts with the
+first decision after reset or after a histogram clear. Each histogram has 32
+bins of 32 bits.
+
+Sample buffers
+~~~~~~~~~~~~~~
+
+Each carrier's SSB samples are written in pairs (words) into a circular buffer
+of 256 words, so it holds the newest 512 samples. Sample ``n`` of carrier
+``c`` is the ``n``-th SSB sample of that carrier since reset, counting from 0.
+A word holds samples ``2k`` and ``2k+1``. A sample counts as written once its
+word is complete. A sample ``n`` is overwritten when sample ``n + 512`` is
+written.
+
+Correlation
+-----------
+
+Samples enter the correlators as 8-bit I and Q: the 16-bit value is shifted
+right arithmetically by the carrier's ``SCALE_SHIFT`` and saturated to
+-128 to 127.
+
+A reference has 128 taps ``r[k] = (1 - 2a[k]) + j(1 - 2b[k])`` with bits
+``a[k]`` and ``b[k]``. The correlation of a reference at lag ``l`` is
+
+``C(l) = sum over k = 0..127 of conj(r[k]) * x[l + k]``
+
+so ``Re C = sum(rI*xI + rQ*xQ)`` and ``Im C = sum(rI*xQ - rQ*xI)``, each 17
+bits signed. Its metric is ``|Re C| + |Im C|`` (18 bits).
+
+A job evaluates one reference at the 16 lags ``s`` to ``s + 15`` of one
+carrier, where the span start ``s`` is a multiple of 4. It reads samples ``s``
+to ``s + 142``. Its result is the lag with the largest metric, the lowest lag
+on a tie, with that lag's ``Re C`` and ``Im C``.
+
+PSS references
+~~~~~~~~~~~~~~
+
+The three PSS references are constants. With the NR PSS m-sequence
+``x(i + 7) = (x(i + 4) + x(i)) mod 2`` and ``x(6..0) = 1 1 1 0 1 1 0``,
+reference ``n`` (0 to 2) has ``a[k] = x((k + 43n) mod 127)`` and
+``b[k] = x((k + 43n + 64) mod 127)`` for ``k`` = 0 to 127.
+
+SSS references
+~~~~~~~~~~~~~~
+
+The block holds 32 cell references, written through the registers
+``SSS_REFERENCE``. Word ``w`` of cell ``e`` holds taps ``16w`` to
+``16w + 15``: bit ``2t`` is ``a[16w + t]`` and bit ``2t + 1`` is
+``b[16w + t]``.
+
+DRS windows and jobs
+~~~~~~~~~~~~~~~~~~~~
+
+A carrier measures while it is started. Its DRS windows open at every sample
+``n`` with ``n >= DRS_OFFSET`` and ``(n - DRS_OFFSET) mod DRS_PERIOD = 0``
+that is written while the carrier is started, and stay open for
+``DRS_DURATION + DRS_JITTER`` samples. ``DRS_PERIOD`` of 0 opens no window.
+
+Inside a window opened at sample ``n0`` the block searches PSS over the spans
+``s = n0 + 16m`` with ``s < n0 + DRS_DURATION + DRS_JITTER``, in order, each
+with the three PSS references. The first span whose best result over the
+three references has a metric at or above ``PSS_THRESHOLD`` gives the
+window's peak: lag ``P`` and reference ``n``. The PSS search of that window
+then stops, and results of spans after it are ignored. ``DRS_OFFSET`` and
+``DRS_PERIOD`` must be multiples of 4.
+
+After a peak, the block runs one SSS job for each enabled cell (bit ``e`` of
+``CELL_ENABLE``) at each SSB candidate ``i`` from 0 to
+``CANDIDATE_COUNT - 1``, on the span ``s(i) = 4 * floor((P + SSS_OFFSET + i
+* CANDIDATE_SPACING - 8) / 4)``. The result of a job adds to RSRP entry
+``(e, i)`` of the carrier.
+
+A sweep trigger runs SSS jobs over the whole buffer. With ``N`` samples
+written when the sweep starts, the spans are ``s = o + 16m`` with
+``o = 4 * ceil(max(0, N - 512) / 4)`` and ``s + 143 <= N``. Each enabled cell
+is searched on each span, and span ``m`` adds to entry ``(e, m mod 8)``.
+
+A job waits until all its samples are written. A job is late when some sample
+of its span is overwritten before the job completes: it then adds nothing,
+and the carrier's ``late_jobs`` counter is incremented. The controller avoids
+late jobs by keeping a carrier's SSB stream paused while a sweep runs on it.
+PSS work of a carrier goes ahead of its SSS candidates, and candidates go
+ahead of sweep jobs.
+
+RSRP
+~~~~
+
+Each carrier has 256 RSRP entries, one for each cell ``e`` (0 to 31) and SSB
+index ``i`` (0 to 7). An entry holds a 48-bit power sum and a 16-bit count.
+A job result ``(Re C, Im C)`` adds ``Re C ** 2 + Im C ** 2`` to the sum,
+saturating at ``2**48 - 1``, and 1 to the count, saturating at 65535. The
+entries are not reset: a clear must precede the first measurement.
+
+Messages
+--------
+
+Each inbound packet is a header word and its payload words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode ``[31:24]``
+     - Packet
+     - Fields
+     - Payload
+   * - 0x01
+     - write
+     - ``[23:16]`` count ``N``, ``[15:0]`` first register address
+     - ``N`` data words
+   * - 0x02
+     - start
+     - ``[3:0]`` carrier mask
+     - none
+   * - 0x03
+     - stop
+     - ``[3:0]`` carrier mask
+     - none
+   * - 0x04
+     - clear
+     - ``[3:0]`` RSRP of each carrier, ``[8]`` histograms, ``[9]`` counters and PSS results
+     - none
+   * - 0x05
+     - sweep
+     - ``[3:0]`` carrier mask
+     - none
+   * - 0x06
+     - report
+     - ``[15:8]`` kind, ``[1:0]`` carrier
+     - none
+
+Fields not listed are ignored. A write of ``N`` words writes addresses
+``A`` to ``A + N - 1`` in order. A write with ``N = 0`` is malformed: the
+header alone is taken and ``malformed_packets`` is incremented. A write word
+to an address outside the map is ignored, and ``malformed_packets`` is
+incremented once for the packet. A report of an unknown kind is malformed and
+sends nothing. A header with any other opcode is unknown: it is taken alone,
+``unknown_packets`` is incremented, and the next word is read as a header.
+
+Order
+~~~~~
+
+Packets are carried out one at a time in the order received. A packet starts
+only when the one before it has completed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Packet
+     - Completes when
+   * - write
+     - the last word is written, including a reference word into the table
+   * - start
+     - the carriers are marked started
+   * - stop
+     - every job of the carriers that was issued has added to its RSRP entry
+       or been counted late, and no new job is issued
+   * - clear
+     - every selected entry, histogram bin and counter is zero
+   * - sweep
+     - every job of the sweep has added to its entry or been counted late
+   * - report
+     - the last entry has been read from its store into the outbound queue
+
+While a packet waits, ``msg_in_ready`` falls once the inbound queue is full.
+A report waits for outbound space, so the controller must keep accepting
+outbound words while it sends triggers, or the inbound channel stalls.
+A start issued after a stop and a clear begins on cleared entries, with no
+result of an earlier job added.
+
+Configuration registers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Registers are write-only 32-bit words. Bits above a register's width are
+ignored. Every register is 0 after reset, except that the SSS references
+are not reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Register
+     - Bits
+     - Meaning
+   * - 0x0000 + 16c
+     - ``DRS_PERIOD``
+     - 20
+     - window period of carrier ``c``, in SSB samples
+   * - 0x0001 + 16c
+     - ``DRS_OFFSET``
+     - 20
+     - sample of the first window
+   * - 0x0002 + 16c
+     - ``DRS_DURATION``
+     - 20
+     - window length
+   * - 0x0003 + 16c
+     - ``DRS_JITTER``
+     - 20
+     - jitter allowance added to the window length
+   * - 0x0004 + 16c
+     - ``SCALE_SHIFT``
+     - 3
+     - right shift ahead of the 8-bit saturation
+   * - 0x0005 + 16c
+     - ``PSS_THRESHOLD``
+     - 18
+     - metric at which a PSS peak is taken
+   * - 0x0006 + 16c
+     - ``CELL_ENABLE``
+     - 32
+     - cells searched on carrier ``c``
+   * - 0x0007 + 16c
+     - ``SSS_OFFSET``
+     - 20
+     - samples from the PSS peak to the first SSB candidate
+   * - 0x0008 + 16c
+     - ``CANDIDATE_SPACING``
+     - 20
+     - samples between SSB candidates
+   * - 0x0009 + 16c
+     - ``CANDIDATE_COUNT``
+     - 4
+     - SSB candidates searched after a peak, 0 to 8
+   * - 0x0100 + s
+     - ``RSSI_WINDOW``
+     - 16
+     - RSSI window of subband ``s``, in samples
+   * - 0x0110 + s
+     - ``ED_THRESHOLD``
+     - 32
+     - energy-detect threshold of subband ``s``
+   * - 0x1000 + 8e + w
+     - ``SSS_REFERENCE``
+     - 32
+     - word ``w`` of cell ``e``'s reference
+
+Carrier registers 0x000A to 0x000F of each carrier and addresses between the
+listed ranges are outside the map. ``CANDIDATE_COUNT`` above 8 counts as 8.
+A write to a carrier's registers while it is started takes effect at once:
+for a window not yet opened, a PSS span not yet issued, or a job not yet
+issued. A job uses either the old or the new reference of a cell written
+during it, never a mix of the two.
+
+Reports
+~~~~~~~
+
+A report is a header word followed by its payload. The header holds
+``0xA0 + kind`` in ``[31:24]``, the carrier in ``[23:16]`` (0 for other
+kinds) and the payload length in ``[15:0]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Report
+     - Words
+     - Payload
+   * - 0
+     - RSRP of the carrier
+     - 512
+     - for entry ``8e + i``: sum ``[31:0]``, then ``{count, sum[47:32]}``
+   * - 1
+     - histograms
+     - 1024
+     - word ``64s + 32b + bin``: subband ``s``, ``b`` 0 idle and 1 busy
+   * - 2
+     - RSSI
+     - 32
+     - for subband ``s``: sum ``[31:0]``, then ``{window count[15:0], sum[47:32]}``
+   * - 3
+     - status
+     - 19
+     - the words below
+
+.. list-table::
+   :header-rows: 1
+
+   * - Status word
+     - Content
+   * - 0
+     - ``dropped_samples``
+   * - 1
+     - ``unknown_packets``
+   * - 2
+     - ``malformed_packets``
+   * - 3 to 6
+     - ``late_jobs`` of carriers 0 to 3
+   * - 7 to 10
+     - peak of carriers 0 to 3: ``[31]`` found, ``[25:24]`` reference, ``[23:0]`` lag ``P``
+   * - 11 to 14
+     - peak metric of carriers 0 to 3
+   * - 15 to 18
+     - windows opened on carriers 0 to 3
+
+Counters are 32 bits and saturate. The peak of a carrier is that of its last
+window with a peak. A counters clear zeroes the status words.
+
+Requests on one resource
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - two samples of one subband in one ``clk_div2`` cycle
+     - both are taken, in order, by the two power pipelines
+   * - two SSB samples of one carrier in one ``clk_div2`` cycle
+     - both are written, in order
+   * - back-to-back RSRP updates to one entry
+     - each adds, the second to the sum written by the first
+   * - RSRP update against a report read
+     - the update goes first; an entry is read whole, either before or after
+       an update that meets it, and the order is free
+   * - RSRP update against a clear sweep
+     - an update to an entry that the sweep has passed stays; one ahead of
+       it is cleared. A stop ahead of the clear avoids the case
+   * - histogram update against a report read
+     - the update goes first, and the read waits; the bin is read before or
+       after the update, and the order is free
+   * - buffer read against a write to the same word
+     - a job never reads a word that is not yet written; a word overwritten
+       before the job completes makes it late
+   * - two lanes on one bank
+     - never given two addresses in one cycle; lanes on one span share each
+       read
+   * - reference write while a lane loads that cell
+     - the job uses the whole old or the whole new reference
+   * - configuration against a trigger
+     - a trigger sees every write received before it
+   * - outbound queue full
+     - the report waits; no word is lost
+   * - inbound queue full
+     - ``msg_in_ready`` is low; no word is lost
+   * - malformed or unknown packet
+     - counted as above; the parser resumes at the next header
+
+Reset
+-----
+
+``rst_n`` is asserted asynchronously and must stay low for at least 4
+``clk_ref`` cycles, with ``clk_ref`` running. The block holds every domain in
+reset until ``rst_n`` has been high for at least 4 cycles and the divided
+clocks have had at least two edges in reset, then releases all domains on one
+edge at which the three clocks rise together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - During reset
+     - After release
+   * - ``msg_in_ready``
+     - low from at most 16 cycles after ``rst_n`` falls
+     - high from the first cycle after release; a word may move in that cycle
+   * - ``msg_out_valid``
+     - low from at most 16 cycles after ``rst_n`` falls
+     - low until a report is requested
+   * - ``ed_flag``
+     - low from at most 16 cycles after ``rst_n`` falls
+     - low until a window ends
+   * - sample port
+     - ignored
+     - taken from the first cycle in which ``msg_in_ready`` is high
+   * - ``scan_out``
+     - low in functional mode
+     - low in functional mode
+
+A sample or word offered before release is not taken. Reset clears every
+counter, configuration register, run-length state, RSSI and queue, and the
+sample counts of the buffers. It clears no RAM: the RSRP entries and
+histograms need a clear.
