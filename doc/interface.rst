@@ -127,8 +127,9 @@ RSSI
 Each subband sums ``p`` over consecutive windows of ``RSSI_WINDOW`` samples
 (48-bit sum). At the end of a window the sum is kept as the subband's RSSI
 and the subband's window count is incremented. A window length of 0 stops the
-subband's RSSI. A write to ``RSSI_WINDOW`` restarts the subband's window at
-its next sample.
+subband's RSSI. A change of ``RSSI_WINDOW`` drops the partial sum and restarts
+the subband's window at its next sample. A write of the value already held
+changes nothing.
 
 Occupancy statistics
 ~~~~~~~~~~~~~~~~~~~~
@@ -137,7 +138,8 @@ The energy-detect decisions of a subband form runs of equal decisions. A run
 of ``L`` windows ends when the decision changes, and bin ``min(L, 32) - 1`` of
 the subband's idle histogram (decision idle) or busy histogram (decision busy)
 is incremented, saturating at ``2**32 - 1``. The first run starts with the
-first decision after reset or after a histogram clear. Each histogram has 32
+first decision after reset or after a histogram clear has completed.
+Decisions made while the clear runs are not counted. Each histogram has 32
 bins of 32 bits.
 
 Sample buffers
@@ -490,7 +492,8 @@ edge at which the three clocks rise together.
      - After release
    * - ``msg_in_ready``
      - low from at most 16 cycles after ``rst_n`` falls
-     - high from the first cycle after release; a word may move in that cycle
+     - high from the second cycle after release; a word may move in the
+       first cycle in which it is high
    * - ``msg_out_valid``
      - low from at most 16 cycles after ``rst_n`` falls
      - low until a report is requested
@@ -499,7 +502,8 @@ edge at which the three clocks rise together.
      - low until a window ends
    * - sample port
      - ignored
-     - taken from the first cycle in which ``msg_in_ready`` is high
+     - taken from the first cycle after release, so always from the first
+       cycle in which ``msg_in_ready`` is high
    * - ``scan_out``
      - low in functional mode
      - low in functional mode

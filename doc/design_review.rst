@@ -1,0 +1,135 @@
+Spritsail-DME design review
+===========================
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it: area and pin counts against the
+floorplan, timing budgets across boundaries and corners, the clock and power
+plans, and the design's own hazards. A second review of the plan and the
+requirements added cases C1 to C3. Each finding is listed with its failing
+case, its severity, the fix and the test or run that covers it. A finding
+counts as closed only when that test or run exists and passes, and the last
+column says where it stands.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A 16-lag job of 128 taps reads 72 words in 128 cycles. With one word
+       every two cycles a lane stalls to 14.2 taps a cycle, and one
+       carrier's two banks feed only 3.56 lanes.
+     - serious
+     - Lanes on one carrier and span form a group that shares each
+       broadcast word. Each lane has a second window and reference
+       register, so jobs follow with no idle cycle. A carrier's banks serve
+       two streams on opposite banks, so no bank gets two addresses in one
+       cycle.
+     - bench runs ``one_carrier`` and ``two_carrier``, each checking taps
+       per lane per cycle at or above 15.8; the pool's assertion that no
+       bank is given two addresses in one cycle
+   * - R2
+     - Eight lane hand-off registers for four RSRP inputs leave lanes with
+       no path through one 2:1 select, and one hand-off register a carrier
+       takes up to four results against one update slot.
+     - serious
+     - A lane holds its SSS result until taken. A per-carrier arbiter loads
+       the carrier's hand-off register at most once per ``clk_div2``
+       cycle, and the path is register, 2:1 select, register.
+     - bench run ``handoff`` (every lane finishing SSS jobs of one carrier
+       together, RSRP count equal to job count); hand-off path in the
+       crossing report
+   * - R3
+     - Real-time traffic offers about 12 of the pool's 128 taps a cycle, so
+       a real-time workload cannot show 16 taps per lane per cycle.
+     - minor
+     - The workload run sweeps 32 cells over the whole buffer of every
+       carrier and counts taps over the interval in which work is queued.
+     - bench run ``workload``, ``FIGURE taps_per_lane_cycle``
+   * - R4
+     - Per-tree scan muxes after a flop divider put the divided trees 90 to
+       160 ps ahead of ``clk_ref`` in ``shift``, and balancing them in
+       ``func`` pushes ``clk_ref`` insertion over 350 ps.
+     - serious
+     - One scan mux at the root and three clock gates behind it, the
+       divided gates enabled by the divider, all held open by ``scan_en``
+       in ``shift``.
+     - insertion delay and skew tables of both modes at SS and FF (first
+       routed layout, not yet run)
+   * - R5
+     - A divider held in the ``clk_ref`` reset gave the divided domains no
+       edge during reset, so they kept stale state after release.
+     - serious
+     - The divider is cleared once as reset begins and runs through reset.
+       The three domain resets assert together, hold for two ``clk_div4``
+       edges and release together on an aligned edge.
+     - bench run ``reset``; four-state simulation after reset (first routed
+       layout, not yet run)
+   * - R6
+     - For the first 72 words after reset a job reads words never written,
+       and an early DRS window can report a false peak.
+     - serious
+     - A job issues only when every sample of its span is written.
+     - bench run ``reset`` (DRS window opening right after reset)
+   * - R7
+     - Without M7 straps the M8 and M9 mesh reaches the lower grid only by
+       chance, and the drop scales to 3.4 to 3.9%.
+     - serious
+     - M7 straps join M6 to M8 at the kit's cut pitches, and bumps are
+       modelled as feed points on the straps under each pad.
+     - sign-off ``ir`` on the first routed layout (not yet run)
+   * - R8
+     - ED registers 60 ps behind the west and north port registers sit 51
+       ps from the mean, over the 30 ps of sign-off's port-register rule.
+     - minor
+     - All ``clk_ref`` port registers hang from one tree level, within
+       25 ps of their mean.
+     - sign-off ``clocks`` on the routed layout (not yet run)
+   * - R9
+     - The cell estimate left out hold buffers on 1,448 macro inputs, about
+       7,000 cells.
+     - minor
+     - SRAM clock pins are clocked about 40 ps early, and the placed count
+       is taken as synthesis plus 8,000 until a routed count exists.
+     - hold-buffer and placed cell counts in the runs table (first routed
+       layout, not yet run)
+   * - C1
+     - Triggers were ordered when parsed, not when complete: a clear sent
+       behind a report stalled by ``msg_out_ready`` zeroed entries before
+       they were reported, and a job issued before a stop added its result
+       after the following clear.
+     - serious
+     - Each packet starts only when the one before it has completed. A
+       stop completes when every issued job of its carriers has added to
+       its entry or been counted late, and a report when its last entry has
+       been read. The controller must keep accepting reports meanwhile.
+     - bench run ``order`` (report, clear with 300 cycles of back-pressure;
+       stop, clear, start)
+   * - C2
+     - Jobs queued behind a saturating workload read samples that the
+       writer had already replaced, and their results entered the RSRP
+       sums unnoticed.
+     - serious
+     - A job is issued only while its whole span is present and is dropped
+       and counted late if a sample of it is overwritten before it
+       completes. The workload pauses the SSB streams during a sweep.
+     - bench runs ``workload`` (no late job) and ``order`` (a sweep over a
+       live stream counts late jobs and adds nothing from them)
+   * - C3
+     - The synchronizer's asynchronous clear reached the sequencer's
+       registers directly, so a fall of ``rst_n`` in their setup window
+       could clear ``msg_out_data`` a cycle before ``msg_out_valid`` and
+       split the three domain resets.
+     - serious
+     - The synchronizer's output passes two plain ``clk_ref`` flops before
+       the sequencer, and the divider clear and all domain resets come only
+       from the last one.
+     - bench run ``reset`` (``rst_n`` falling in each cycle of a transfer);
+       the crossing check of sign-off on the reset synchronizer

@@ -1,0 +1,340 @@
+Spritsail-DME plan
+==================
+
+Spritsail-DME is the DRS measurement engine of an NR-U handset modem. It
+takes one complex sample per ``clk_ref`` cycle from the DFE, measures energy
+and occupancy on 16 LBT subbands, searches the SSB band of four carriers for
+PSS and for the SSS of up to 32 configured cells, accumulates RSRP and
+reports over a 32-bit message channel. It is one flat level, ``dme``, with
+the top module ``dme_top``, built on ASAP7 and closed at 1105.92 MHz at the
+slow corner (SS, 0.63 V, 100 C) and held at the fast corner (FF). This plan
+is the specification of the block's structure, clocking, reset, floorplan and
+budgets. What is seen at the ports is specified in the interface
+specification (*Spritsail-DME interface*).
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Memories
+     - Function
+   * - Clock and reset
+     - ``dme_clock_reset``
+     - ``clk_ref``
+     -
+     - root clock mux, three root clock gates, divider, reset synchronizer
+       and sequencer
+   * - Ingress
+     - ``dme_ingress``
+     - ``clk_ref`` to ``clk_div2``
+     -
+     - port registers, tag decode, pairs of samples handed to ``clk_div2``
+   * - Energy unit
+     - ``dme_energy``
+     - ``clk_div2``, flags ``clk_ref``
+     -
+     - two power pipelines, RSSI windows, 9 us ED decision, ED output
+       registers
+   * - Occupancy statistics
+     - ``dme_occupancy``
+     - ``clk_div4``
+     - 4 x ``fakeram7_256x32``
+     - idle and busy run lengths, 32-bin histograms
+   * - Sample buffers
+     - ``dme_sample_buffer``
+     - write ``clk_div2``, read ``clk_ref``
+     - 8 x ``fakeregfile_128x64``
+     - 512-sample span of each carrier's SSB stream
+   * - Correlator pool
+     - ``dme_pool``
+     - ``clk_ref``
+     -
+     - ``LANE_COUNT`` lanes of 16 complex taps, bank select, reference
+       table
+   * - Scheduler
+     - ``dme_scheduler``
+     - ``clk_ref``
+     -
+     - DRS windows, PSS peak search, SSS candidates, sweeps, job
+       assignment, hand-off
+   * - RSRP accumulators
+     - ``dme_rsrp``
+     - ``clk_div2``
+     - 8 x ``fakeregfile_128x64``
+     - 32 cells x 8 SSB indices per carrier, 64-bit entries
+   * - Messages
+     - ``dme_msg_in``, ``dme_parser``
+     - port ``clk_ref``, parser ``clk_div4``
+     -
+     - inbound queue, packets, configuration registers, triggers
+   * - Report packing
+     - ``dme_report``, ``dme_msg_out``
+     - ``clk_div4``, port ``clk_ref``
+     -
+     - reports and the outbound queue
+
+``LANE_COUNT`` is the top's sizing parameter. The plan has 8 lanes, and 6 to
+10 are allowed. It is set from the first synthesis so that the placed count
+comes nearest 50,000 cells, taking the placed count as the synthesized count
+plus 8,000 until a routed count exists.
+
+Correlator pool and scheduler
+-----------------------------
+
+A job is one reference (a PSS sequence or the SSS of one cell) at 16 lags of
+one carrier. A lane applies one reference tap per cycle to a 16-sample window
+that advances by one sample, so a 128-tap job takes 128 cycles and the lane
+does 16 taps each cycle. All lanes run in lockstep rounds of 128 cycles. The
+scheduler assigns each lane its job one round ahead, and during that round
+the lane loads the job's reference, two bits a cycle, and its first 16
+samples into a second window and a second reference register. Jobs therefore
+follow one another with no idle cycle.
+
+A job reads 143 samples, 72 words of two samples. Lanes with the same
+carrier and span form a group, and each word read is broadcast to the whole
+group through each lane's 8:1 bank select. A carrier's two banks serve two
+streams: in cycle ``t`` stream 0 reads bank ``t mod 2`` and stream 1 the
+other, so no bank is given two addresses in one cycle. Each stream reads word
+pairs on a four-cycle cadence, two cycles for the running job and two for
+the next job's first words. The scheduler assigns at most two spans per
+carrier in one round.
+
+The scheduler issues a job only when all its samples are written (R6) and
+drops it as late when one of them has been overwritten (second review, case
+2). PSS work goes first, then SSS candidates, then sweep jobs. A lane holds
+its SSS result until the carrier's hand-off arbiter takes it, at most once
+per ``clk_div2`` cycle, into the carrier's hand-off register, which reaches
+the RSRP input register through one 2:1 select (R2).
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Frequency
+     - Period
+   * - ``clk_ref``
+     - port, west edge
+     - 1105.92 MHz
+     - 904.2 ps
+   * - ``clk_div2``
+     - ``u_gate_div2`` output
+     - 552.96 MHz
+     - 1808.4 ps
+   * - ``clk_div4``
+     - ``u_gate_div4`` output
+     - 276.48 MHz
+     - 3616.8 ps
+   * - ``scan_clk``
+     - port, south edge, ``shift`` only
+     - 100 MHz
+     - 10 ns
+
+The root clock mux ``u_clock_mux`` selects ``scan_clk`` while ``scan_mode``
+is high. Three integrated clock gates follow it, one for each tree. The
+``clk_ref`` gate is always enabled. A two-bit counter on the ``clk_ref`` tree
+enables the ``clk_div2`` gate in every second cycle and the ``clk_div4`` gate
+in every fourth, so the divided clocks rise with ``clk_ref`` and are high for
+one ``clk_ref`` high phase (duty cycles of 25% and 12.5%). In ``shift``,
+``scan_en`` holds every gate open. Each tree thus passes one mux and one gate
+in both modes, and no register lies in a clock path (R4).
+
+Every path between the three functional clocks is timed with one ``clk_ref``
+period. The timer already gives that between ``clk_ref`` and either divided
+clock. Between ``clk_div2`` and ``clk_div4`` it would give a ``clk_div2``
+period, so those paths are bounded to 904.2 ps by ``set_max_delay`` in both
+directions, and their hold checks stay as timed. There is no multicycle
+path. A signal that crosses from a slower clock to ``clk_ref`` is a register
+held for one slow cycle, which ``clk_ref`` logic samples once, in the cycle
+in which ``div2_last`` or ``div4_last`` is high.
+
+The three trees are balanced to one insertion target of about 300 ps from
+the ``clk_ref`` pin. The SRAM clock pins are clocked about 40 ps ahead of
+their registers, so the SRAMs' input hold is met by clock-to-output (R9). The
+``clk_ref`` port registers on the west, north and east edges hang from one
+tree level and stay within 25 ps of their mean arrival (R8).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock figure
+     - Limit
+   * - insertion delay, ``clk_ref``
+     - 350 ps
+   * - insertion delay, ``clk_div2`` and ``clk_div4``
+     - 420 ps
+   * - skew in a domain and between a crossing's launch and capture
+     - 80 ps
+   * - uncertainty
+     - 27 ps setup, 8 ps hold
+
+Reset
+-----
+
+``rst_n`` is asserted asynchronously and released synchronously. It clears
+the two flops of the reset synchronizer ``u_reset_sync`` at once, unless
+``scan_mode`` is high. Their output passes two more plain ``clk_ref`` flops
+before it reaches anything else, so a fall of ``rst_n`` close to a clock edge
+resolves before the sequencer samples it (second review, case 3). The
+sequencer, on ``clk_ref``, then
+
+1. asserts the ``clk_ref``, ``clk_div2`` and ``clk_div4`` domain resets
+   together, at the third ``clk_ref`` edge after ``rst_n`` falls,
+2. clears the divider once, in the first cycle after the synchronized
+   ``rst_n`` is released, and lets it run,
+3. holds the resets for 8 more ``clk_ref`` cycles, two ``clk_div4`` edges,
+4. releases all three at the following edge where the three clocks rise
+   together, the 13th edge that sees ``rst_n`` high.
+
+The divider runs through the whole reset, so the divided domains are reset
+on live clocks (R5). The plan first cleared it as reset began. That start is
+an edge of the synchronized reset, which never resolves from an unknown
+power-up state in a four-state simulation, so the clear moved to the release
+edge, which is known in every case.
+
+Every other flop has a synchronous reset of its domain, because no ASAP7 scan
+flop has an asynchronous one. The minimum ``rst_n`` low time is 4 ``clk_ref`` cycles, which
+covers the synchronizer and the two following flops. No domain can be reset
+alone from outside. The interface specification gives what each port does in
+and after reset.
+
+Scan
+----
+
+In ``shift``, ``scan_mode`` and ``scan_en`` are high and every flop, the
+divider's and the reset synchronizer's included, shifts on ``scan_clk``
+through 16 chains of about equal length. The flops are swapped for scan
+flops after the floorplan and stitched by location after global placement.
+ASAP7's scan flop has only an inverted output, so chains invert. No chain
+ends on the synchronizer's first stage. The SRAMs are not scanned.
+
+Timing budgets
+--------------
+
+Budgets are the ``clk_ref`` period less 27 ps of setup uncertainty, with the
+port shares of the specification taken outside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - Content
+   * - buffer read, RAM to lane input register
+     - 877 ps
+     - 240 ps access, 8:1 select in three levels, at most 60 um of wire
+   * - read address and enable into the RAMs
+     - 877 ps
+     - register, wire, 55 ps RAM setup
+   * - lane hand-off into the RSRP input register
+     - 877 ps less crossing skew
+     - one 2:1 select
+   * - accumulator update on ``clk_div2``
+     - 1781 ps
+     - 240 ps read, 48-bit add, forwarding mux, 55 ps write setup
+   * - sample inputs (45% outside)
+     - 470 ps
+     - port to first register
+   * - message inputs and outputs (50% outside)
+     - 425 ps
+     - port to register, register to port
+   * - ED outputs (55% outside)
+     - 380 ps
+     - register clock to port
+
+The SRAM views are typical only, with 218 ps access, so sign-off derates them
+by 10% at every corner. Every figure that rests on them is an estimate.
+Synthesis maps to LVT. Repair may use SLVT on at most 25% of cells. Long
+paths are fixed in the RTL until placed timing at SS, with scan flops, clock
+gates, 5% OCV and uncertainty, is within 5% of the period on every clock.
+
+ED latency
+----------
+
+ED latency is counted from the ``clk_ref`` edge that takes a window's last
+sample at the port to the edge that changes its flag. The limit is 16
+cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ``clk_ref`` cycles
+   * - pairing
+     - 1
+   * - wait for a ``clk_div2`` edge
+     - up to 2
+   * - square, sum, accumulate, decide (four ``clk_div2`` stages)
+     - 8
+   * - output register
+     - 1
+   * - total
+     - up to 12
+
+Floorplan
+---------
+
+Data flows from west to east. The sample port, ``clk_ref`` and ``rst_n``
+enter on the west edge, the message channels on the north edge, the ED flags
+leave on the east edge and the scan ports sit on the south edge.
+
+::
+
+                       north: msg_in_*, msg_out_*
+  +-------+-----+--------+-----+---------------------+-----+--------+-----+-----+
+  |       | SB  |        | SB  | messages, config,   | RS  |        | RS  |     |
+  |ingress| A   | bank   | B   | reference table     | C   | RSRP   | D   | ED  |
+  |       | x4  | select,|     +---------------------+ x4  | update | x4  | out |
+  |       | MY  | sched- | R0  | lanes               | MY  | logic  | R0  |regs |
+  |       |     | uler   |     | clock root, divider |     |        |     |     |
+  +-------+-----+--------+-----+---------------------+-----+--------+-----+-----+
+  | energy unit                      | occupancy statistics, 4 RAMs in 2 pairs |
+  +------------------------------------------------------------------------------+
+    west: smp_*, clk_ref, rst_n       south: scan_*             east: ed_flag[15:0]
+
+The eight sample-buffer banks stand in two columns of four with their pins
+facing the bank-select channel between them, and the lanes lie east of them.
+The eight RSRP banks stand in two columns of four around their update logic,
+east of the lanes. The four histogram RAMs form two facing pairs in the south
+band. All macro pins lie on the macro's left edge on M4, so a column that
+faces east is mirrored (MY). Stacked banks abut, and each macro column has a
+halo that leaves room for a few hold buffers on each input.
+
+The outline is a rectangle with aspect at most 1.5:1 at 56% starting
+utilization. It is derived from the synthesized area in the runs record of
+the first placement and fixed at RTL freeze.
+
+Power grid
+----------
+
+Signals route on M1 to M7, and M8 and M9 carry power. The grid has M1 and M2
+rails and straps on M5 (vertical), M6 (horizontal), M7 (vertical, so that M6
+reaches M8), M8 and M9, with the via cut pitches that ASAP7 needs between M6
+and M7 and between M8 and M9 (R7).
+
+The power estimate at TT is about 60 mW: 28.4 mW of macros (1.6 mW per
+128x64 and 0.7 mW per 256x32), about 25 mW of clock and the rest datapath.
+That is about 2 W/mm2, and up to 3 W/mm2 over the RSRP columns. Static IR
+drop is limited to 3% on each rail, judged with the supply fed at bump sites
+on a 50 um pitch on M9, each bump modelled as feed points on the straps under
+its pad, with bumps over the macro columns.
+
+Verification
+------------
+
+The interface specification and an untimed SystemVerilog reference model
+(``model/``) come before the RTL. The self-checking top-level testbench
+(``tb/``) is written from the specification and the model. Its workload run
+saturates the pool with a sweep of 32 cells over the whole buffer of every
+carrier and prints ``FIGURE taps_per_lane_cycle``, which must be at least
+15.8. The sign-off command runs the bench on the RTL and on the netlists,
+coverage and mutants, and judges equivalence, crossings, timing in both modes
+at SS and FF, the layout, the grid and the decks.
