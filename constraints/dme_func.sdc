@@ -1,0 +1,75 @@
+set_units -time ps -capacitance fF
+
+# clk_ref
+set ref_period 904.2
+create_clock -name clk_ref -period $ref_period [get_ports clk_ref]
+
+# divided clocks
+# Define them on the outputs of the root clock gates, one clk_ref high phase wide. The source is the gate's clock pin,
+# so their latency follows the clock path through the gate and never the divider register that drives its enable.
+set gate_div2 u_clock_reset.u_gate_div2.u_cell
+set gate_div4 u_clock_reset.u_gate_div4.u_cell
+create_generated_clock -name clk_div2 -source [get_pins $gate_div2/CLK] -master_clock clk_ref \
+    -edges {1 2 5} [get_pins $gate_div2/GCLK]
+create_generated_clock -name clk_div4 -source [get_pins $gate_div4/CLK] -master_clock clk_ref \
+    -edges {1 2 9} [get_pins $gate_div4/GCLK]
+
+# margins
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The memories have a typical view only, so their arcs get a 10% derate in place of 5%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x32]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
+
+# functional mode
+# Hold scan low, so that the root mux passes clk_ref, the gates follow their enables and the flops take D.
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+set_load 10 [get_ports ed_flag*]
+
+# port budgets
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk_ref]
+
+# sample port
+set_input_delay {*}$outside -max [expr {0.45 * $ref_period}] [get_ports smp_*]
+set_input_delay {*}$outside -min 0 [get_ports smp_*]
+
+# message channels
+set_input_delay {*}$outside -max [expr {0.50 * $ref_period}] [get_ports {msg_in_valid msg_in_data* msg_out_ready}]
+set_input_delay {*}$outside -min 0 [get_ports {msg_in_valid msg_in_data* msg_out_ready}]
+set_output_delay {*}$outside -max [expr {0.50 * $ref_period}] [get_ports {msg_in_ready msg_out_valid msg_out_data*}]
+set_output_delay {*}$outside -min 0 [get_ports {msg_in_ready msg_out_valid msg_out_data*}]
+
+# energy-detect flags
+set_output_delay {*}$outside -max [expr {0.55 * $ref_period}] [get_ports ed_flag*]
+set_output_delay {*}$outside -min 0 [get_ports ed_flag*]
+
+# scan chain ends
+set_input_delay {*}$outside -max [expr {0.40 * $ref_period}] [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max [expr {0.40 * $ref_period}] [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# reset
+# Bound rst_n to one clk_ref period without clock latency, and leave out its hold check. It is asynchronous and only
+# clears the two-flop reset synchronizer, which takes the release at any phase.
+set_max_delay $ref_period -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# crossings between divided clocks
+# Bound the paths between clk_div2 and clk_div4, both ways, to one clk_ref period, which is the budget of every
+# crossing. The timer would give them a whole clk_div2 period. Their hold checks stay as timed.
+set_max_delay $ref_period -from [get_clocks clk_div2] -to [get_clocks clk_div4]
+set_max_delay $ref_period -from [get_clocks clk_div4] -to [get_clocks clk_div2]
