@@ -311,8 +311,8 @@ Configuration registers
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Registers are write-only 32-bit words. Bits above a register's width are
-ignored. Every register is 0 after reset, except that the SSS references
-are not reset.
+ignored. Every register is 0 after reset. The SSS references are not kept
+across a reset: the controller writes them again before a job uses them.
 
 .. list-table::
    :header-rows: 1
@@ -378,8 +378,11 @@ Carrier registers 0x000A to 0x000F of each carrier and addresses between the
 listed ranges are outside the map. ``CANDIDATE_COUNT`` above 8 counts as 8.
 A write to a carrier's registers while it is started takes effect at once:
 for a window not yet opened, a PSS span not yet issued, or a job not yet
-issued. A job uses either the old or the new reference of a cell written
-during it, never a mix of the two.
+issued. A reference word written during a job is used whole by that job,
+either old or new, never part of each. A job that runs while several words
+of its cell are rewritten can mix old and new words, so the controller
+rewrites a cell's reference only while no started carrier enables it and no
+sweep is running.
 
 Reports
 ~~~~~~~
@@ -465,7 +468,7 @@ Requests on one resource
      - never given two addresses in one cycle; lanes on one span share each
        read
    * - reference write while a lane loads that cell
-     - the job uses the whole old or the whole new reference
+     - the job uses the whole old or the whole new word
    * - configuration against a trigger
      - a trigger sees every write received before it
    * - outbound queue full
@@ -511,4 +514,4 @@ edge at which the three clocks rise together.
 A sample or word offered before release is not taken. Reset clears every
 counter, configuration register, run-length state, RSSI and queue, and the
 sample counts of the buffers. It clears no RAM: the RSRP entries and
-histograms need a clear.
+histograms need a clear. The SSS references must be written again.

@@ -87,13 +87,27 @@ Correlator pool and scheduler
 -----------------------------
 
 A job is one reference (a PSS sequence or the SSS of one cell) at 16 lags of
-one carrier. A lane applies one reference tap per cycle to a 16-sample window
-that advances by one sample, so a 128-tap job takes 128 cycles and the lane
-does 16 taps each cycle. All lanes run in lockstep rounds of 128 cycles. The
-scheduler assigns each lane its job one round ahead, and during that round
-the lane loads the job's reference, two bits a cycle, and its first 16
-samples into a second window and a second reference register. Jobs therefore
-follow one another with no idle cycle.
+one carrier. A lane does 16 taps each cycle, one for each lag, so a 128-tap
+job takes 128 cycles. All lanes run in lockstep rounds of 128 cycles, and the
+scheduler assigns each lane its job one round ahead.
+
+The lane is built transposed. Each cycle all 16 lags take the same sample,
+and lag ``l`` takes its tap from a 16-stage delay line of the reference, so
+lag ``l`` starts ``l`` cycles after lag 0 and finishes at cycle ``l`` of the
+next round. A short chain of samples ahead of the lane holds the next job's
+first words, read during the previous round. Jobs therefore follow one
+another with no idle cycle, without the second window and reference register
+of the first plan. A tap ``conj(r) * x`` is computed as ``(1 - j)`` times
+``x`` turned by a multiple of 90 degrees, so each accumulator adds 8-bit
+values, and the metric ``|Re C| + |Im C|`` is twice the larger magnitude of
+the two rotated sums.
+
+The SSS reference table holds 32 cells of 128 taps in flops. Each cell's taps
+rotate by one place each cycle in step with the rounds, so a lane reads the
+tap of the cycle through a 35:1 select (32 cells and 3 PSS references) and no
+column select is needed. A written word lands when its slot comes round, so a
+job sees a whole word, old or new. The rotation restarts at reset, which is
+why the references must be written again after a reset.
 
 A job reads 143 samples, 72 words of two samples. Lanes with the same
 carrier and span form a group, and each word read is broadcast to the whole
