@@ -220,7 +220,15 @@ of its span is overwritten before the job completes: it then adds nothing,
 and the carrier's ``late_jobs`` counter is incremented. The controller avoids
 late jobs by keeping a carrier's SSB stream paused while a sweep runs on it.
 PSS work of a carrier goes ahead of its SSS candidates, and candidates go
-ahead of sweep jobs.
+ahead of sweep jobs. A late PSS span counts as three late jobs, and a span
+that would start before sample 0 is late.
+
+A stop ends the carrier's open window and drops its queued candidates. Jobs
+already assigned to lanes still run and add. A sweep runs whether or not the
+carrier is started. A window that opens while another is open restarts the
+PSS search. Sample numbers are counted modulo ``2**24``, so a change of
+``DRS_PERIOD`` or ``DRS_OFFSET`` after ``2**24`` samples phases the windows
+from that count.
 
 RSRP
 ~~~~
