@@ -1,0 +1,91 @@
+ROUTE_THREADS ?= 8
+REPORT_THREADS ?= 4
+STREAM = klayout
+measure = $(LAYOUT) -threads $(REPORT_THREADS) -exit
+FINISH_INPUTS = $(STAGE_INPUTS) flow/corners.tcl flow/check_supply.tcl flow/report_timing.tcl
+FINAL = $(BUILD)/final/$(DESIGN_TOP)
+
+.PHONY: cts route eco final gds route-picture clock-report crossing-report finish-reports signoff clean-finish
+
+cts: $(BUILD)/cts/$(DESIGN_TOP).odb
+route: $(BUILD)/route/$(DESIGN_TOP).odb
+eco: $(BUILD)/eco/$(DESIGN_TOP).odb
+final: $(FINAL).odb
+gds: $(FINAL).gds
+route-picture: $(FINAL).png
+
+$(BUILD)/cts/$(DESIGN_TOP).odb: $(BUILD)/place/$(DESIGN_TOP).odb $(FINISH_INPUTS) flow/cts.tcl
+	mkdir -p $(@D)
+	$(call lay_out,$(ROUTE_THREADS)) flow/cts.tcl > $(@D)/cts.log 2>&1 || (tail -30 $(@D)/cts.log; exit 1)
+	grep -h "memory clock" $(@D)/cts.log | sort -n -k5 | sed -n '1p;$$p'
+	cat $(@D)/timing.rpt
+
+$(BUILD)/route/$(DESIGN_TOP).odb: $(BUILD)/cts/$(DESIGN_TOP).odb $(FINISH_INPUTS) flow/route.tcl
+	mkdir -p $(@D)
+	$(call lay_out,$(ROUTE_THREADS)) flow/route.tcl > $(@D)/route.log 2>&1 || (tail -30 $(@D)/route.log; exit 1)
+	cat $(@D)/global_timing.rpt
+
+$(BUILD)/eco/$(DESIGN_TOP).odb: $(BUILD)/route/$(DESIGN_TOP).odb $(FINISH_INPUTS) flow/eco.tcl
+	mkdir -p $(@D)
+	$(call lay_out,$(ROUTE_THREADS)) flow/eco.tcl > $(@D)/eco.log 2>&1 || (tail -30 $(@D)/eco.log; exit 1)
+	cat $(@D)/timing.rpt
+
+$(FINAL).odb: $(BUILD)/eco/$(DESIGN_TOP).odb $(FINISH_INPUTS) flow/finish.tcl
+	mkdir -p $(@D)
+	$(call lay_out,$(ROUTE_THREADS)) flow/finish.tcl > $(@D)/finish.log 2>&1 || (tail -30 $(@D)/finish.log; exit 1)
+	cat $(@D)/timing.rpt
+
+# layout stream
+# The technology file is written with absolute LEF paths, so that the DEF's vias are found wherever
+# the DEF lies. The register files have no drawn view, so their cells may stay empty.
+$(BUILD)/final/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	mkdir -p $(@D)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(LEF_FILES) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	  --reference-dir $(BUILD_DIR)/final
+
+$(FINAL).gds: $(FINAL).odb $(BUILD)/final/klayout.lyt
+	GDS_ALLOW_EMPTY='fake.*' $(STREAM) -zz -rd design_name=$(DESIGN_TOP) -rd in_def=$(abspath $(FINAL).def) \
+	  -rd in_files="$(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds" \
+	  -rd seal_file= -rd layer_map= -rd tech_file=$(abspath $(BUILD)/final/klayout.lyt) \
+	  -rd out_file=$(abspath $@) -r $(FLOW_HOME)/util/def2stream.py > $(@D)/stream.log 2>&1 \
+	  || (tail -20 $(@D)/stream.log; rm -f $@; exit 1)
+
+$(FINAL).png: $(FINAL).odb flow/route_picture.tcl
+	$(draw) flow/route_picture.tcl > $(@D)/picture.log 2>&1 || (tail -20 $(@D)/picture.log; exit 1)
+
+# clock and crossing reports
+# Each mode and corner is timed in a session of its own, as sign-off does.
+clock-report: $(FINAL).odb
+	status=0; \
+	for mode in func shift; do for corner in SS FF; do \
+	  REPORT_MODE=$$mode REPORT_CORNER=$$corner $(measure) scripts/clock_report.tcl \
+	    > $(BUILD)/final/clock_report_$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep -h "^clock report" $(BUILD)/final/clock_report_$${mode}_$$corner.log; \
+	done; done; \
+	cat $(BUILD)/final/clock_report_*.txt > $(BUILD)/final/clock_report.txt; exit $$status
+
+crossing-report: $(FINAL).odb
+	status=0; \
+	for corner in SS FF; do \
+	  REPORT_CORNER=$$corner $(measure) scripts/crossing_report.tcl \
+	    > $(BUILD)/final/crossing_report_$$corner.log 2>&1 || status=1; \
+	done; \
+	$(measure) scripts/crossing_report.tcl > $(BUILD)/final/crossing_report.log 2>&1 || status=1; \
+	cat $(BUILD)/final/crossing_report.rst; exit $$status
+
+finish-reports: clock-report crossing-report
+
+# sign-off from a clean checkout
+# Every check and script runs, and the target fails at the end if any of them failed.
+signoff:
+	$(MAKE) clean clean-finish
+	$(MAKE) gds route-picture
+	status=0; \
+	signoff run signoff/dme.toml || status=1; \
+	$(MAKE) clock-report || status=1; \
+	$(MAKE) crossing-report || status=1; \
+	exit $$status
+
+clean-finish:
+	rm -rf $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/final

@@ -1,0 +1,32 @@
+set top $::env(DESIGN_TOP)
+set out $::env(SYNTH_DIR)
+
+set_thread_count $::env(THREADS)
+
+# libraries
+# The first file sets the time unit, so the kit's cells come before the memories.
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+set_dont_use $::env(SYNTH_DONT_USE_CELLS)
+
+# registers as written
+# Keep constant and equal registers, so that the rtl equivalence check pairs every flop by name.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+read_rtl -top $top -parameter LANE_COUNT=$::env(LANE_COUNT) {*}$::env(RTL_FILES)
+link_design $top
+read_sdc -read_dir $::env(SDC_DIR) $::env(SDC_FILE)
+
+# clock gates
+# The clk_ref gate is enabled by a constant, and would be dropped without dont_touch.
+set_dont_touch [get_cells -hierarchical *u_gate_*.u_cell]
+
+synthesize -stages $out/stages
+report_results
+write_netlist $out/$top.v
+
+report_cell_usage -flat > $out/cells.rpt
+report_design_area >> $out/cells.rpt
