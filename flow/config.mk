@@ -1,0 +1,71 @@
+export DESIGN_TOP = dme_top
+export LANE_COUNT ?= 8
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+
+# libraries
+# Logic maps to LVT at the slow corner. The memories have a typical view only.
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+export LIB_FILES = $(LIB_DIR)/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+                   $(LIB_DIR)/fakeregfile_128x64.lib \
+                   $(LIB_DIR)/fakeram7_256x32.lib
+export LEF_FILES = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                   $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+                   $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+
+# cells
+# DFFHQx4 and the negative-edge flops have no scan twin. Synthesis also leaves out the scan flops, which
+# the flow swaps in, and the clock gates, which the RTL instantiates.
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ*
+export SYNTH_DONT_USE_CELLS = $(DONT_USE_CELLS) SDF* ICG*
+export SCAN_FLOP_MAP = DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L \
+                       DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L \
+                       DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+export SCAN_FLOP_PATTERN = SDFH*_ASAP7_75t_L
+export ASYNC_FLOP_PATTERN = DFFASRHQN*_ASAP7_75t_L
+export SCAN_MUX_CELL = AO22x1_ASAP7_75t_L
+export SCAN_INVERTER_CELL = INVx1_ASAP7_75t_L
+export SCAN_CHAINS = 16
+export SYNCHRONIZER_FIRST_STAGE = *u_reset_sync.u_stage_0
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_IN_PORT = scan_in
+export SCAN_OUT_PORT = scan_out
+export TIE_LOW_CELL = TIELOx1_ASAP7_75t_L
+export TIE_HIGH_CELL = TIEHIx1_ASAP7_75t_L
+export TAP_CELL = TAPCELL_ASAP7_75t_L
+export PLACE_SITE = asap7sc7p5t
+
+# floorplan
+export CORE_UTILIZATION = 56
+export CORE_ASPECT = 1.0
+export CORE_ASPECT_MAX = 1.5
+export CORE_MARGIN = 1.08
+export CORE_ROWS =
+export CORE_SITES =
+export MACRO_PLACE_HALO = 2.16 2.16
+export INGRESS_WIDTH = 18
+export BANK_SELECT_WIDTH = 20
+export RSRP_UPDATE_WIDTH = 24
+export EAST_BAND_WIDTH = 16
+export HISTOGRAM_CHANNEL = 16
+export MACRO_ORIENTATION = *u_sample_buffer*gen_bank*0*.u_bank* MY *u_sample_buffer*gen_bank*1*.u_bank* R0 \
+                           *u_rsrp.u_bank_[0246]* MY *u_rsrp.u_bank_[1357]* R0 \
+                           *u_occupancy.u_ram_[02]* MY *u_occupancy.u_ram_[13]* R0
+export TAP_DISTANCE = 25
+
+# pins
+export PIN_LAYER_HORIZONTAL = M4
+export PIN_LAYER_VERTICAL = M5
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.62
+export PLACE_THREADS = 8
+export THREADS = 4

@@ -1,0 +1,155 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+foreach lef $::env(LEF_FILES) {
+  read_lef $lef
+}
+read_verilog $::env(NETLIST)
+link_design $top
+read_constraints
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# synthesized area
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+}
+
+# site and row pitch
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite $::env(PLACE_SITE)]
+  if {$site ne "NULL"} {
+    break
+  }
+}
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+
+# macro sizes
+set bank_master [[ord::get_db] findMaster fakeregfile_128x64]
+set bank_width [expr {double([$bank_master getWidth]) / $dbu}]
+set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
+set histogram_master [[ord::get_db] findMaster fakeram7_256x32]
+set histogram_width [expr {double([$histogram_master getWidth]) / $dbu}]
+set histogram_height [expr {double([$histogram_master getHeight]) / $dbu}]
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+
+# outline
+# The core holds the synthesized cells and macros at the starting utilization. Its height is at least the
+# bank columns over the histogram band, with rows between them.
+set core_area [expr {$cell_area * 100.0 / $::env(CORE_UTILIZATION)}]
+set stack_height [expr {4 * $bank_height + $histogram_height + 4 * $halo_y + 5.0}]
+set height [expr {max(sqrt($core_area * $::env(CORE_ASPECT)), $stack_height)}]
+set rows [expr {int(ceil($height / $row_height))}]
+set height [expr {$rows * $row_height}]
+set sites [expr {int(round($core_area / $height / $site_width))}]
+
+# Once the outline is frozen, the settings give rows and sites and the synthesized area no longer moves it.
+if {$::env(CORE_ROWS) ne "" && $::env(CORE_SITES) ne ""} {
+  set rows $::env(CORE_ROWS)
+  set sites $::env(CORE_SITES)
+  set height [expr {$rows * $row_height}]
+}
+set width [expr {$sites * $site_width}]
+set aspect [expr {max($width, $height) / min($width, $height)}]
+puts [format "outline: %d rows of %d sites, core %.3f x %.3f um, aspect %.3f, cells and macros %.0f um2" \
+  $rows $sites $width $height $aspect $cell_area]
+if {$aspect > $::env(CORE_ASPECT_MAX)} {
+  error [format "core aspect %.3f is over %s" $aspect $::env(CORE_ASPECT_MAX)]
+}
+
+set margin $::env(CORE_MARGIN)
+set core_left $margin
+set core_bottom $margin
+set core_right [expr {$margin + $width}]
+set core_top [expr {$margin + $height}]
+initialize_floorplan -site $::env(PLACE_SITE) \
+  -die_area [list 0 0 [expr {$core_right + $margin}] [expr {$core_top + $margin}]] \
+  -core_area [list $core_left $core_bottom $core_right $core_top]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# Put macro corners on the site grid in x and on the M4 track pitch in y, so that every mirrored or plain
+# copy has its left-edge pins on M4 tracks.
+proc snap {value pitch} {
+  return [expr {floor($value / $pitch + 1e-6) * $pitch}]
+}
+set track_pitch 0.048
+
+proc macros_of {unit master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [string match "${unit}.*" [$inst getName]]} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+proc orientation_of {name} {
+  foreach {pattern orientation} $::env(MACRO_ORIENTATION) {
+    if {[string match $pattern $name]} {
+      return $orientation
+    }
+  }
+  error "no orientation is set for macro $name"
+}
+
+proc place_fixed {name x y} {
+  place_macro -macro_name $name -location [list $x $y] -orientation [orientation_of $name] -exact
+  [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+}
+
+# sample buffer columns
+# Banks 2c and 2c+1 of carrier c face each other across the bank-select channel, carrier 0 at the top.
+set column_a [snap [expr {$core_left + $::env(INGRESS_WIDTH)}] $site_width]
+set column_b [snap [expr {$column_a + $bank_width + $::env(BANK_SELECT_WIDTH)}] $site_width]
+set column_top [snap [expr {$core_top - $bank_height}] $track_pitch]
+set index 0
+foreach name [macros_of u_sample_buffer fakeregfile_128x64] {
+  set y [expr {$column_top - ($index / 2) * $bank_height}]
+  place_fixed $name [expr {$index % 2 ? $column_b : $column_a}] $y
+  incr index
+}
+
+# rsrp columns
+# Each carrier's two banks face its update logic, east of the lanes.
+set column_d [snap [expr {$core_right - $::env(EAST_BAND_WIDTH) - $bank_width}] $site_width]
+set column_c [snap [expr {$column_d - $::env(RSRP_UPDATE_WIDTH) - $bank_width}] $site_width]
+set index 0
+foreach name [macros_of u_rsrp fakeregfile_128x64] {
+  set y [expr {$column_top - ($index / 2) * $bank_height}]
+  place_fixed $name [expr {$index % 2 ? $column_d : $column_c}] $y
+  incr index
+}
+
+# histogram pairs
+# Two facing pairs stand on the south edge, under the occupancy logic in the east half.
+set pair_width [expr {2 * $histogram_width + $::env(HISTOGRAM_CHANNEL)}]
+set index 0
+foreach name [macros_of u_occupancy fakeram7_256x32] {
+  set pair_center [expr {$core_left + $width * (0.55 + 0.25 * ($index / 2))}]
+  set x [expr {$pair_center - $pair_width / 2 + ($index % 2) * ($histogram_width + $::env(HISTOGRAM_CHANNEL))}]
+  place_fixed $name [snap $x $site_width] [expr {ceil($core_bottom / $track_pitch - 1e-6) * $track_pitch}]
+  incr index
+}
+
+# taps
+tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
+  -halo_width_x $halo_x -halo_width_y $halo_y
+
+# pins
+set_io_pin_constraint -pin_names [get_ports {smp_* clk_ref rst_n}] -region left:*
+set_io_pin_constraint -pin_names [get_ports {msg_*}] \
+  -region [format "top:%.2f-%.2f" [expr {$column_b + $bank_width}] $column_c]
+set_io_pin_constraint -pin_names [get_ports {ed_flag*}] -region right:*
+set_io_pin_constraint -pin_names [get_ports {scan_*}] -region bottom:*
+place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL)
+
+source $flow_dir/grid.tcl
+source $flow_dir/check_macros.tcl
+source $flow_dir/check_supply.tcl
+
+write_stage floorplan

@@ -1,0 +1,13 @@
+source [file join [file dirname [info script]] setup.tcl]
+read_stage scan
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# global placement
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+source $flow_dir/scan_stitch.tcl
+source $flow_dir/check_constraints.tcl
+source $flow_dir/check_supply.tcl
+
+write_stage global
