@@ -72,7 +72,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=saturate",
+      "+test=handoff",
+      "+test=drs",
+      "+test=energy",
+      "+test=traffic",
+      "+test=collisions",
+      "+test=ordering",
+      "+test=reset +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
+      "+test=reset +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=early_window"
     ]
   },
   "spec": "doc/plan.rst",
