@@ -1,5 +1,5 @@
 export DESIGN_TOP = dme_top
-export LANE_COUNT ?= 8
+export LANE_COUNT ?= 6
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
 # libraries
@@ -30,6 +30,9 @@ export ASYNC_FLOP_PATTERN = DFFASRHQN*_ASAP7_75t_L
 export SCAN_MUX_CELL = AO22x1_ASAP7_75t_L
 export SCAN_INVERTER_CELL = INVx1_ASAP7_75t_L
 export SCAN_CHAINS = 16
+export SCAN_OUT_GATE_CELL = AND2x2_ASAP7_75t_L
+export SCAN_OUT_GATE_PINS = A B Y
+export SCAN_MODE_PORT = scan_mode
 export SYNCHRONIZER_FIRST_STAGE = *u_reset_sync.u_stage_0
 export SCAN_ENABLE_PORT = scan_en
 export SCAN_IN_PORT = scan_in

@@ -42,6 +42,11 @@ proc disconnect_drivers {net} {
   }
 }
 
+# scan output gates
+set scan_out_master [[ord::get_db] findMaster $::env(SCAN_OUT_GATE_CELL)]
+lassign $::env(SCAN_OUT_GATE_PINS) scan_out_data_pin scan_out_mode_pin scan_out_output_pin
+set scan_mode_net [[$block findBTerm $::env(SCAN_MODE_PORT)] getNet]
+
 for {set chain 0} {$chain < $chains} {incr chain} {
   set first [expr {$chain * $count / $chains}]
   set last [expr {($chain + 1) * $count / $chains - 1}]
@@ -72,11 +77,21 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous [[$flop findITerm QN] getNet]
   }
 
-  # The scan outputs are tied low in the RTL: their tie cells go, and the last flop drives the port.
+  # The scan outputs are tied low in the RTL: their tie cells go, and the last flop drives the port
+  # through a gate on scan_mode, which keeps the port low in functional mode as the interface requires.
   set port_net [$scan_out getNet]
   if {$port_net ne "NULL"} {
     disconnect_drivers $port_net
     $scan_out disconnect
   }
-  $scan_out connect $previous
+  lassign [lindex $members end] last_flop last_x last_y
+  set gate [odb::dbInst_create $block $scan_out_master "scan_out_gate_$chain"]
+  $gate setLocation $last_x $last_y
+  $gate setPlacementStatus PLACED
+  [$gate findITerm $scan_out_data_pin] connect $previous
+  [$gate findITerm $scan_out_mode_pin] connect $scan_mode_net
+  set gate_net [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm $scan_out_output_pin] connect $gate_net
+  $scan_out connect $gate_net
 }
+global_connect

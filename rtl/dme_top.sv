@@ -1,5 +1,5 @@
 module dme_top #(
-  parameter int LANE_COUNT = 8
+  parameter int LANE_COUNT = 6
 ) (
   input  logic        clk_ref,
   input  logic        rst_n,
