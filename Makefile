@@ -64,3 +64,5 @@ early: $(BUILD)/place/$(DESIGN_TOP).odb
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/global $(BUILD)/place
+
+include tools/scan.mk
