@@ -126,7 +126,8 @@ RSSI
 
 Each subband sums ``p`` over consecutive windows of ``RSSI_WINDOW`` samples
 (48-bit sum). At the end of a window the sum is kept as the subband's RSSI
-and the subband's window count is incremented. A window length of 0 stops the
+and the subband's window count is incremented, saturating at 65535. Neither is
+cleared by a counters clear. A window length of 0 stops the
 subband's RSSI. A change of ``RSSI_WINDOW`` drops the partial sum and restarts
 the subband's window at its next sample. A write of the value already held
 changes nothing.
@@ -200,7 +201,8 @@ Inside a window opened at sample ``n0`` the block searches PSS over the spans
 ``s = n0 + 16m`` with ``s < n0 + DRS_DURATION + DRS_JITTER``, in order, each
 with the three PSS references. The first span whose best result over the
 three references has a metric at or above ``PSS_THRESHOLD`` gives the
-window's peak: lag ``P`` and reference ``n``. The PSS search of that window
+window's peak: lag ``P`` and reference ``n``, the lowest reference on equal
+metrics. The PSS search of that window
 then stops, and results of spans after it are ignored. ``DRS_OFFSET`` and
 ``DRS_PERIOD`` must be multiples of 4.
 
