@@ -56,6 +56,10 @@ $(BUILD)/place/$(DESIGN_TOP).odb: $(BUILD)/global/$(DESIGN_TOP).odb $(STAGE_INPU
 $(BUILD)/place/$(DESIGN_TOP).png: $(BUILD)/place/$(DESIGN_TOP).odb flow/picture.tcl
 	$(draw) flow/picture.tcl > $(@D)/picture.log 2>&1 || (tail -20 $(@D)/picture.log; exit 1)
 
+# The committed picture is the placed layout, reduced for the README.
+record-picture: $(BUILD)/place/$(DESIGN_TOP).png
+	convert $< -resize 480x480 -colors 64 runs/placed.png
+
 eqcheck: $(BUILD)/global/$(DESIGN_TOP).odb
 	$(MAKE) -f tools/equivalence.mk run
 

@@ -362,6 +362,11 @@ def check_scan(report, design, masters, settings):
     def feeds_plain_flop(net):
         return any(instance != "PIN" and instance in flops and pin == "D" for instance, pin in loads.get(net, []))
 
+    # The last flop of a chain reaches its port through a gate on scan_mode.
+    # Repair may resize the gate, so any drive strength of its cell counts.
+    gate_cell = re.sub(r"x[0-9p]+(_ASAP7.*)$", r"x*\1", settings.get("SCAN_OUT_GATE_CELL", ""))
+    gate_pin = (settings.get("SCAN_OUT_GATE_PINS", "") or " ").split()[0]
+
     chains = []
     for port in sorted(design["pins"], key=lambda name: [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]):
         if not fnmatch.fnmatchcase(port, "scan_in*"):
@@ -384,6 +389,8 @@ def check_scan(report, design, masters, settings):
                     if (SCAN_FLOP.match(master) and pin == "SI") or (not SCAN_FLOP.match(master) and pin == "D"):
                         seen_flops.append(instance)
                         frontier.extend(outputs(instance))
+                elif gate_cell and fnmatch.fnmatchcase(master, gate_cell) and pin == gate_pin:
+                    frontier.extend(outputs(instance))
                 elif BUFFER.match(master) or any(feeds_plain_flop(output) for output in outputs(instance)):
                     frontier.extend(outputs(instance))
         if seen_flops and ends:
