@@ -18,7 +18,7 @@ endif
 
 STAGE_INPUTS = flow/config.mk flow/setup.tcl $(SDC_FILE)
 
-.PHONY: synth floorplan scan global place ci-flow eqcheck early clean
+.PHONY: synth floorplan scan global place ci-flow equivalence early record-picture clean
 
 synth: $(SYNTH_DIR)/$(DESIGN_TOP).v
 floorplan: $(BUILD)/floorplan/$(DESIGN_TOP).odb
@@ -60,7 +60,7 @@ $(BUILD)/place/$(DESIGN_TOP).png: $(BUILD)/place/$(DESIGN_TOP).odb flow/picture.
 record-picture: $(BUILD)/place/$(DESIGN_TOP).png
 	convert $< -resize 480x480 -colors 64 runs/placed.png
 
-eqcheck: $(BUILD)/global/$(DESIGN_TOP).odb
+equivalence: $(BUILD)/global/$(DESIGN_TOP).odb
 	$(MAKE) -f tools/equivalence.mk run
 
 early: $(BUILD)/place/$(DESIGN_TOP).odb
