@@ -31,10 +31,13 @@ Findings
        broadcast word. Each lane has a second window and reference
        register, so jobs follow with no idle cycle. A carrier's banks serve
        two streams on opposite banks, so no bank gets two addresses in one
-       cycle.
-     - bench runs ``one_carrier`` and ``two_carrier``, each checking taps
-       per lane per cycle at or above 15.8; the pool's assertion that no
-       bank is given two addresses in one cycle
+       cycle. The lanes were later built transposed, which gives the same
+       back-to-back jobs without the second window (plan, Correlator pool
+       and scheduler).
+     - bench run ``saturate`` (one carrier 15.99 and two carriers 16.01
+       taps per lane per cycle in steady state, 15.69 and 15.85 with fill
+       and drain); the pool's assertion that no bank is given two addresses
+       in one cycle, active in every run
    * - R2
      - Eight lane hand-off registers for four RSRP inputs leave lanes with
        no path through one 2:1 select, and one hand-off register a carrier
@@ -44,15 +47,15 @@ Findings
        the carrier's hand-off register at most once per ``clk_div2``
        cycle, and the path is register, 2:1 select, register.
      - bench run ``handoff`` (every lane finishing SSS jobs of one carrier
-       together, RSRP count equal to job count); hand-off path in the
-       crossing report
+       together, RSRP count equal to job count, passing); hand-off path in
+       the crossing report (not yet run)
    * - R3
      - Real-time traffic offers about 12 of the pool's 128 taps a cycle, so
        a real-time workload cannot show 16 taps per lane per cycle.
      - minor
      - The workload run sweeps 32 cells over the whole buffer of every
        carrier and counts taps over the interval in which work is queued.
-     - bench run ``workload``, ``FIGURE taps_per_lane_cycle``
+     - bench run ``workload``, ``FIGURE taps_per_lane_cycle`` 15.93
    * - R4
      - Per-tree scan muxes after a flop divider put the divided trees 90 to
        160 ps ahead of ``clk_ref`` in ``shift``, and balancing them in
@@ -70,14 +73,16 @@ Findings
      - The divider is cleared once as reset begins and runs through reset.
        The three domain resets assert together, hold for two ``clk_div4``
        edges and release together on an aligned edge.
-     - bench run ``reset``; four-state simulation after reset (first routed
-       layout, not yet run)
+     - bench run ``reset`` (two seeds, passing); four-state reset run
+       ``make xcheck`` on the RTL and the placed netlist (passing), on the
+       routed netlist not yet run
    * - R6
      - For the first 72 words after reset a job reads words never written,
        and an early DRS window can report a false peak.
      - serious
      - A job issues only when every sample of its span is written.
-     - bench run ``reset`` (DRS window opening right after reset)
+     - bench run ``early_window`` (DRS window opening right after reset,
+       passing)
    * - R7
      - Without M7 straps the M8 and M9 mesh reaches the lower grid only by
        chance, and the drop scales to 3.4 to 3.9%.
@@ -110,8 +115,8 @@ Findings
        stop completes when every issued job of its carriers has added to
        its entry or been counted late, and a report when its last entry has
        been read. The controller must keep accepting reports meanwhile.
-     - bench run ``order`` (report, clear with 300 cycles of back-pressure;
-       stop, clear, start)
+     - bench run ``ordering`` (a report ahead of a clear with 300 cycles of
+       back-pressure, and stop, clear, start while candidates run; passing)
    * - C2
      - Jobs queued behind a saturating workload read samples that the
        writer had already replaced, and their results entered the RSRP
@@ -120,8 +125,8 @@ Findings
      - A job is issued only while its whole span is present and is dropped
        and counted late if a sample of it is overwritten before it
        completes. The workload pauses the SSB streams during a sweep.
-     - bench runs ``workload`` (no late job) and ``order`` (a sweep over a
-       live stream counts late jobs and adds nothing from them)
+     - bench runs ``workload`` (no late job) and ``ordering`` (a sweep over
+       a live stream counts late jobs and adds nothing from them; passing)
    * - C3
      - The synchronizer's asynchronous clear reached the sequencer's
        registers directly, so a fall of ``rst_n`` in their setup window
@@ -131,5 +136,6 @@ Findings
      - The synchronizer's output passes two plain ``clk_ref`` flops before
        the sequencer, and the divider clear and all domain resets come only
        from the last one.
-     - bench run ``reset`` (``rst_n`` falling in each cycle of a transfer);
-       the crossing check of sign-off on the reset synchronizer
+     - bench run ``reset`` (``rst_n`` falling in each cycle of a transfer,
+       passing); the crossing check of sign-off on the reset synchronizer
+       (not yet run)
