@@ -18,7 +18,7 @@ endif
 
 STAGE_INPUTS = flow/config.mk flow/setup.tcl $(SDC_FILE)
 
-.PHONY: synth floorplan scan global place ci-flow equivalence early record-picture clean
+.PHONY: synth floorplan scan global place ci-flow equivalence early record-picture vt-share clean
 
 synth: $(SYNTH_DIR)/$(DESIGN_TOP).v
 floorplan: $(BUILD)/floorplan/$(DESIGN_TOP).odb
@@ -65,6 +65,10 @@ equivalence: $(BUILD)/global/$(DESIGN_TOP).odb
 
 early: $(BUILD)/place/$(DESIGN_TOP).odb
 	signoff run signoff/dme.toml --early $(BUILD)/place/$(DESIGN_TOP).def
+
+# SLVT share of the final netlist, which sign-off does not measure
+vt-share:
+	python3 scripts/check_vt_share.py $(BUILD)/final/$(DESIGN_TOP).v
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/global $(BUILD)/place
