@@ -28,12 +28,13 @@ $(BUILD)/route/$(DESIGN_TOP).odb: $(BUILD)/cts/$(DESIGN_TOP).odb $(FINISH_INPUTS
 $(BUILD)/eco/$(DESIGN_TOP).odb: $(BUILD)/route/$(DESIGN_TOP).odb $(FINISH_INPUTS) flow/eco.tcl
 	mkdir -p $(@D)
 	$(call lay_out,$(ROUTE_THREADS)) flow/eco.tcl > $(@D)/eco.log 2>&1 || (tail -30 $(@D)/eco.log; exit 1)
-	cat $(@D)/timing.rpt
+	grep -h "^routed:" $(@D)/eco.log
+	cat $(@D)/hold.rpt
 
 $(FINAL).odb: $(BUILD)/eco/$(DESIGN_TOP).odb $(FINISH_INPUTS) flow/finish.tcl
 	mkdir -p $(@D)
 	$(call lay_out,$(ROUTE_THREADS)) flow/finish.tcl > $(@D)/finish.log 2>&1 || (tail -30 $(@D)/finish.log; exit 1)
-	cat $(@D)/timing.rpt
+	cat $(@D)/timing.rpt $(@D)/hold.rpt
 
 # layout stream
 # The technology file is written with absolute LEF paths, so that the DEF's vias are found wherever
@@ -85,6 +86,8 @@ signoff:
 	signoff run signoff/dme.toml || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) crossing-report || status=1; \
+	$(MAKE) vt-share || status=1; \
+	$(MAKE) scan-check xcheck CHECK_NETLIST=$(BUILD)/final/$(DESIGN_TOP).v || status=1; \
 	exit $$status
 
 clean-finish:
