@@ -74,3 +74,4 @@ clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/global $(BUILD)/place
 
 include tools/scan.mk
+include tools/finish.mk

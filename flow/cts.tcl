@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/corners.tcl
+define_flow_scenes
 read_db $::env(BUILD_DIR)/place/$top.odb
 read_lef -library $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_tree_constraints
@@ -8,12 +9,39 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# memory pins on M5 tracks
+# Move each memory by under half a track pitch, well inside its halo, so that the outer edge of its
+# pins lies on an M5 track. The router reaches each 24 nm pin through a via from M5, and where that
+# via's M4 landing reached in towards the memory's own M4 supply stripes, 48 nm inside the edge, the
+# memory faces had 4,100 spacing faults after detailed routing.
+set m5 [[ord::get_db_tech] findLayer M5]
+set track_grid [$block findTrackGrid $m5]
+set track_origin [lindex [$track_grid getGridX] 0]
+set track_pitch [expr {[lindex [$track_grid getGridX] 1] - $track_origin}]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set edge [expr {[$inst getOrient] eq "MY" ? $x + [$master getWidth] : $x}]
+  set shift [expr {($track_origin - $edge) % $track_pitch}]
+  if {$shift > $track_pitch / 2} {
+    set shift [expr {$shift - $track_pitch}]
+  }
+  set status [$inst getPlacementStatus]
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x + $shift}] $y
+  $inst setPlacementStatus $status
+}
+
 # tree
 # One tree grows behind each root gate, and the three are balanced to one insertion delay. SLVT
 # buffers keep that delay under 300 ps at the slow corner, where LVT ones came to about 345.
 unset_dont_use [get_lib_cells {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}]
 clock_tree_synthesis -no_gate_clones -root_buf BUFx16f_ASAP7_75t_SL -tree_buf BUFx12f_ASAP7_75t_SL \
   -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} -max_skew 30
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 estimate_parasitics -placement
 
 # Rising-edge arrival of a clock at a pin at the slow corner, midway between early and late.
@@ -85,6 +113,9 @@ proc tree_driver {net} {
 foreach entry $memory_pins {
   lassign $entry iterm clock
   set memory_buffer [tree_driver [$iterm getNet]]
+  if {$memory_buffer eq ""} {
+    continue
+  }
   set feeder [tree_driver [[$memory_buffer findITerm A] getNet]]
   if {$feeder eq ""} {
     continue

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/corners.tcl
+define_flow_scenes
 read_db $::env(BUILD_DIR)/cts/$top.odb
 set ::clock_tree_built 1
 read_tree_constraints
@@ -40,7 +41,7 @@ file rename -force $::env(BUILD_DIR)/route/timing.rpt $::env(BUILD_DIR)/route/gl
 puts "antenna violations: [check_antennas]"
 
 # detailed route
-detailed_route -output_drc $::env(BUILD_DIR)/route/drc.rpt -verbose 1
+route_in_detail $::env(BUILD_DIR)/route/drc.rpt
 
 set cells_legal 1
 source $flow_dir/check_supply.tcl
