@@ -489,7 +489,7 @@ package dme_model;
         rssi_samples[s]++;
         if (rssi_samples[s] == rssi_window[s]) begin
           rssi_sum[s] = rssi_energy[s];
-          rssi_count[s] = (rssi_count[s] + 1) & 16'hFFFF;
+          rssi_count[s] = int'(saturate_add(longint'(rssi_count[s]), 1, 65535));
           rssi_energy[s] = 0;
           rssi_samples[s] = 0;
         end
@@ -532,6 +532,14 @@ package dme_model;
       for (int n = first; n < car.written; n++) begin
         if (car.started && car.drs_period != 0 && n >= int'(car.drs_offset)
             && ((n - int'(car.drs_offset)) % int'(car.drs_period)) == 0) begin
+
+          // a window still open ends its search here
+          for (int k = car.window_start.size() - 1; k >= 0; k--) begin
+            if (n < car.window_start[k] + int'(car.drs_duration) + int'(car.drs_jitter)) begin
+              car.window_start.delete(k);
+              car.window_span.delete(k);
+            end
+          end
           car.windows_opened = saturate_add(car.windows_opened, 1, COUNTER_LIMIT);
           car.window_start.push_back(n);
           car.window_span.push_back(n);

@@ -193,6 +193,39 @@ module dme_model_test;
     expect_equal("rsrp length", report.length(), 513);
     expect_equal("rsrp not cleared is unknown", report.known[1], 0);
 
+    // window count saturates: 65536 windows of one sample
+    block = new();
+    void'(block.parse_word(32'h0101_0102));
+    void'(block.parse_word(32'd1));
+    for (int n = 0; n < 65536; n++) begin
+      block.take_sample(5'd2, 16'sd1, 16'sd0, window_end, decision);
+    end
+    expect_equal("rssi count saturates", block.rssi_count[2], 65535);
+
+    // a window opened at 64 while the one at 0 is open for 96 samples restarts the search
+    block = new();
+    block.carriers[0].drs_period = 64;
+    block.carriers[0].drs_duration = 96;
+    block.carriers[0].pss_threshold = 18'h3FFFF;
+    block.start(4'h1);
+    for (int n = 0; n < 66; n++) begin
+      block.take_sample(5'd16, 16'sd0, 16'sd0, window_end, decision);
+    end
+    expect_equal("windows opened", block.carriers[0].windows_opened, 2);
+    expect_equal("one window searched", block.carriers[0].window_start.size(), 1);
+    expect_equal("searched window", block.carriers[0].window_start[0], 64);
+
+    // with 64 samples of duration the window at 0 has closed and keeps its search
+    block = new();
+    block.carriers[0].drs_period = 64;
+    block.carriers[0].drs_duration = 64;
+    block.carriers[0].pss_threshold = 18'h3FFFF;
+    block.start(4'h1);
+    for (int n = 0; n < 66; n++) begin
+      block.take_sample(5'd16, 16'sd0, 16'sd0, window_end, decision);
+    end
+    expect_equal("both windows searched", block.carriers[0].window_start.size(), 2);
+
     if (errors == 0) begin
       $display("MODEL PASS");
     end else begin

@@ -869,6 +869,39 @@ module dme_tb;
     end
   endtask
 
+  // carriers in the mask take bursts of one to four samples in random order, so a carrier's samples
+  // meet in one clk_div2 cycle at either phase of the pairing
+  task automatic feed_ssb_bursts(logic [3:0] mask, int count);
+    int left[CARRIER_COUNT];
+    int total;
+    total = 0;
+    for (int c = 0; c < CARRIER_COUNT; c++) begin
+      left[c] = mask[c] ? count : 0;
+      total += left[c];
+    end
+    while (total > 0) begin
+      int c;
+      int burst;
+      c = random_range(0, CARRIER_COUNT - 1);
+      while (left[c] == 0) begin
+        c = (c + 1) % CARRIER_COUNT;
+      end
+      burst = random_range(1, 4);
+      if (burst > left[c]) begin
+        burst = left[c];
+      end
+      for (int k = 0; k < burst; k++) begin
+        push_sample(16 + c, scene_i[c][scene_fed[c]], scene_q[c][scene_fed[c]]);
+        scene_fed[c]++;
+      end
+      left[c] -= burst;
+      total -= burst;
+      if (random_range(0, 3) == 0) begin
+        push_idle(1);
+      end
+    end
+  endtask
+
   // metric of the best PSS reference on a span of a scene, as the block will see it
   function automatic correlation_t scene_pss(int c, int span, int shift, output int best_reference);
     carrier_model probe;
@@ -1082,7 +1115,7 @@ module dme_tb;
         end
       end
     end
-    feed_ssb(mask, count, 0);
+    feed_ssb_bursts(mask, count);
     wait_samples(20 * count + 1000);
   endtask
 
@@ -1237,10 +1270,14 @@ module dme_tb;
 
   task automatic run_handoff();
     logic [31:0] patterns[$];
+    int shifts[CARRIER_COUNT];
     watchdog_limit = 200000;
     reset_block();
+
+    // carrier 3 at a shift of 1 passes the low bits of its samples into the lanes
+    shifts = '{3, 6, 5, 1};
     for (int c = 0; c < CARRIER_COUNT; c++) begin
-      configure_carrier(c, 0, 0, 0, 0, 3 + c, 0, 32'h0, 0, 0, 0);
+      configure_carrier(c, 0, 0, 0, 0, shifts[c], 0, 32'h0, 0, 0, 0);
     end
     write_references(0, 16);
     write_references(16, 16);
@@ -1269,7 +1306,7 @@ module dme_tb;
   task automatic run_drs();
     correlation_t exact;
     int exact_reference;
-    watchdog_limit = 100000;
+    watchdog_limit = 150000;
     reset_block();
     write_references(0, 16);
     write_references(16, 16);
@@ -1344,6 +1381,23 @@ module dme_tb;
     // a counters clear zeroes the peaks and window counts
     send_clear(10'h200);
     sync();
+
+    // sweep jobs of carrier 0 share the lanes, lane 0 included, with the PSS spans of carrier 1
+    scene_noise(1, scene_fed[1], 2400, 960);
+    write_register(16'h0006, 32'hFFFF_FFFF);
+    configure_carrier(1, 256, 0, 32, 0, 4, 18'h3FFFF, 32'h0, 0, 0, 0);
+    send_clear(10'h201);
+    send_start(4'h2);
+    sync();
+    send_sweep(4'h1);
+    request_report(KIND_RSRP, 0);
+    feed_ssb(4'h2, 2400, 5);
+    settle(100000);
+    wait_samples(20000);
+    wait_cycles(1000);
+    send_stop(4'h2);
+    sync();
+    check_value("carrier 1 windows beside the sweep", model.carriers[1].windows_opened, 9);
   endtask
 
   // energy detection, RSSI windows and run-length histograms
@@ -1351,14 +1405,14 @@ module dme_tb;
   task automatic run_energy();
     int lengths[$];
     int levels[$];
-    watchdog_limit = 200000;
+    watchdog_limit = 300000;
     reset_block();
     for (int s = 0; s < SUBBAND_COUNT; s++) begin
       plan_default[s] = 200;
     end
 
     // subband 0 sits exactly at its threshold, subband 1 at full scale
-    write_subband_settings(50, 3, 100000);
+    write_subband_settings(50, 5, 100000);
     write_register(16'h0100, 1);
     write_register(16'h0101, 7);
     write_register(16'h0102, 276);
@@ -1429,6 +1483,16 @@ module dme_tb;
     request_report(KIND_HISTOGRAM, 0);
     request_report(KIND_RSSI, 0);
     request_report(KIND_STATUS, 0);
+    settle();
+
+    // a window of one sample on subband 5 takes its window count to saturation
+    write_register(16'h0105, 1);
+    sync();
+    feed_subbands(16'h0020, 65540, 0);
+    wait_samples(70000);
+    wait_cycles(40);
+    check_value("subband 5 window count", model.rssi_count[5], 65535);
+    request_report(KIND_RSSI, 0);
     settle();
   endtask
 
@@ -1536,7 +1600,7 @@ module dme_tb;
   task automatic run_collisions();
     logic [31:0] alternate[CELL_COUNT];
     int peak;
-    watchdog_limit = 250000;
+    watchdog_limit = 350000;
     reset_block();
     write_references(0, 16);
     write_references(16, 16);
@@ -1643,6 +1707,38 @@ module dme_tb;
     request_report(KIND_HISTOGRAM, 0);
     settle();
     track_histogram = 1'b0;
+
+    // carrier 2 alternates windows with a PSS and windows without, and the candidates of the first
+    // kind fall 8 samples after the PSS spans of the second; bursts at random round phases let a
+    // candidate, a PSS span and the next candidate meet in one assignment, which still holds two spans
+    scene_reset(2, 3300, 240);
+    for (int window = 0; window < 3300; window += 512) begin
+      scene_plant(2, window + 5, pss_reference(window / 512 % 3), 448);
+    end
+    configure_carrier(2, 256, 0, 96, 0, 4, 6000, 32'h1 << 7, 267, 16, 8);
+    send_clear(10'h004);
+    send_start(4'h4);
+    sync();
+    for (int n = 0; n < 3300; n++) begin
+      int phase;
+      phase = (n - 256 - 144) % 512;
+      if (n >= 256 + 144 && (phase == 0 || phase == 32 || phase == 64)) begin
+        push_idle(random_range(0, 127));
+      end
+      push_sample(18, scene_i[2][n], scene_q[2][n]);
+      if (n < 256 + 144 || phase >= 96 || phase % 32 >= 26) begin
+        push_idle(24);
+      end
+    end
+    scene_fed[2] = 3300;
+    wait_samples(100000);
+    wait_cycles(1000);
+    send_stop(4'h4);
+    request_report(KIND_STATUS, 0);
+    request_report(KIND_RSRP, 2);
+    settle();
+    check_value("carrier 2 alternate windows", model.carriers[2].windows_opened, 13);
+    check_value("carrier 2 last peak", model.carriers[2].peak_lag, 3077);
   endtask
 
   // the order of reports, clears, stops and late jobs
@@ -1949,6 +2045,42 @@ module dme_tb;
     check_value("later window peak", model.carriers[0].peak_lag, 690);
     request_report(KIND_STATUS, 0);
     request_report(KIND_RSRP, 0);
+    settle();
+
+    // carrier 1 peaks at lag 3, so its first candidate span starts before sample 0 and is late
+    scene_reset(1, 400, 200);
+    scene_plant(1, 3, pss_reference(1), 1600);
+    configure_carrier(1, 4096, 0, 16, 0, 3, 20000, (32'h1 << 4) | (32'h1 << 9), 0, 8, 3);
+
+    // carrier 2 opens its window at an offset above 4096 and is stopped while its PSS search waits
+    scene_reset(2, 5100, 200);
+    configure_carrier(2, 1024, 4128, 400, 0, 3, 18'h3FFFF, 32'h1, 0, 0, 1);
+
+    // carrier 3 opens its first window at a nonzero offset set before its first sample
+    scene_reset(3, 400, 200);
+    scene_plant(3, 69, pss_reference(0), 1600);
+    configure_carrier(3, 4096, 64, 32, 0, 3, 20000, 32'h1 << 2, 100, 16, 2);
+    send_clear(10'h20E);
+    send_start(4'hE);
+    sync();
+    feed_ssb_bursts(4'hE, 400);
+    feed_ssb(4'h4, 3928, 0);
+    wait_samples(20000);
+    wait_cycles(2000);
+    check_value("carrier 1 peak lag", model.carriers[1].peak_lag, 3);
+    check_value("carrier 1 late candidates", model.carriers[1].late_jobs, 2);
+    check_value("carrier 3 peak lag", model.carriers[3].peak_lag, 69);
+    check_value("carrier 2 windows", model.carriers[2].windows_opened, 1);
+    send_stop(4'h4);
+    sync();
+    feed_ssb(4'h4, 700, 0);
+    wait_samples(10000);
+    wait_cycles(1000);
+    send_stop(4'hA);
+    request_report(KIND_STATUS, 0);
+    for (int c = 1; c < CARRIER_COUNT; c++) begin
+      request_report(KIND_RSRP, c);
+    end
     settle();
   endtask
 
