@@ -71,3 +71,24 @@ sources.VSS = [
     ["M9", 41.58, 197.83], ["M9", 54.08, 197.83], ["M9", 91.58, 197.83], ["M9", 104.08, 197.83],
     ["M9", 141.58, 197.83], ["M9", 154.08, 197.83], ["M9", 191.58, 197.83], ["M9", 204.08, 197.83],
 ]
+
+# coverage
+[[coverage.exclude]]
+module = "dme_parser"
+text = ["default: state <= STATE_HEADER;"]
+reason = "the sequencer has three states in two bits, and nothing loads the fourth code"
+
+[[coverage.exclude]]
+module = "dme_parser_registers"
+text = ["default: ;"]
+reason = "a write reaches the carrier registers only when mapped, which limits the offset to 0 to 9, and every one of those has an item"
+
+[[coverage.exclude]]
+module = "dme_scheduler_window"
+text = ["default: begin"]
+reason = "the window tracker has three states in two bits, and nothing loads the fourth code"
+
+[[coverage.exclude]]
+module = "dme_scheduler_carrier"
+text = ["candidate_total <= (candidate_count > 4'd8) ? 4'd8 : candidate_count;"]
+reason = "CANDIDATE_COUNT is limited to 8 as it is written, so the scheduler never sees a larger count"
