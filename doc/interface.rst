@@ -227,8 +227,12 @@ that would start before sample 0 is late.
 
 A stop ends the carrier's open window and drops its queued candidates. Jobs
 already assigned to lanes still run and add. A sweep runs whether or not the
-carrier is started. A window that opens while another is open restarts the
-PSS search. Sample numbers are counted modulo ``2**24``, so a change of
+carrier is started. A window that opens ends the PSS search of the window
+before it, whether that window is still open or its last spans are still in
+the lanes, and a peak drops the candidates of an earlier window that wait
+for samples. Each window's work therefore completes only if ``DRS_PERIOD`` is
+at least ``DRS_DURATION + DRS_JITTER + SSS_OFFSET + 7 * CANDIDATE_SPACING +
+512`` samples, which the controller keeps to. Sample numbers are counted modulo ``2**24``, so a change of
 ``DRS_PERIOD`` or ``DRS_OFFSET`` after ``2**24`` samples phases the windows
 from that count.
 
