@@ -48,17 +48,29 @@ proc report_hold {stage} {
   close $report_file
 }
 
-# Detailed routing that goes on from its own wires while violations are left, up to three calls. Each
-# call takes a new seed, because the router only counts again where the layout and seed are unchanged.
+# Detailed routing, called again up to twice while violations are left. A call on the same wires ends
+# with the same violations whatever its seed, so each later call first removes the wires of the nets
+# that the report names, and the router lays them again around the rest.
 proc route_in_detail {report} {
+  set block [ord::get_db_block]
   foreach call {1 2 3} {
     detailed_route -output_drc $report -verbose 1 -or_seed $call
     set file [open $report]
-    set violations [regexp -all -line {^violation type} [read $file]]
+    set text [read $file]
     close $file
+    set violations [regexp -all -line {^violation type} $text]
     puts "detailed route call $call: $violations violations"
-    if {$violations == 0} {
+    if {$violations == 0 || $call == 3} {
       return
     }
+    set removed 0
+    foreach source [lsort -unique [regexp -all -inline {net:\S+} $text]] {
+      set net [$block findNet [string range $source 4 end]]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr removed
+      }
+    }
+    puts "detailed route call $call: wires of $removed nets removed"
   }
 }

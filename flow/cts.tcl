@@ -7,33 +7,6 @@ read_tree_constraints
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-M7
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-
-# memory pins on M5 tracks
-# Move each memory by under half a track pitch, well inside its halo, so that the outer edge of its
-# pins lies on an M5 track. The router reaches each 24 nm pin through a via from M5, and where that
-# via's M4 landing reached in towards the memory's own M4 supply stripes, 48 nm inside the edge, the
-# memory faces had 4,100 spacing faults after detailed routing.
-set m5 [[ord::get_db_tech] findLayer M5]
-set track_grid [$block findTrackGrid $m5]
-set track_origin [lindex [$track_grid getGridX] 0]
-set track_pitch [expr {[lindex [$track_grid getGridX] 1] - $track_origin}]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock]} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  set edge [expr {[$inst getOrient] eq "MY" ? $x + [$master getWidth] : $x}]
-  set shift [expr {($track_origin - $edge) % $track_pitch}]
-  if {$shift > $track_pitch / 2} {
-    set shift [expr {$shift - $track_pitch}]
-  }
-  set status [$inst getPlacementStatus]
-  $inst setPlacementStatus PLACED
-  $inst setLocation [expr {$x + $shift}] $y
-  $inst setPlacementStatus $status
-}
 
 # tree
 # One tree grows behind each root gate, and the three are balanced to one insertion delay. SLVT

@@ -71,8 +71,8 @@ initialize_floorplan -site $::env(PLACE_SITE) \
   -core_area [list $core_left $core_bottom $core_right $core_top]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
-# Put macro corners on the site grid in x and on the M4 track pitch in y, so that every mirrored or plain
-# copy has its left-edge pins on M4 tracks.
+# Put macro corners on the M4 track pitch in y, so that every mirrored or plain copy has its pins on M4
+# tracks. The columns start from the site grid in x.
 proc snap {value pitch} {
   return [expr {floor($value / $pitch + 1e-6) * $pitch}]
 }
@@ -97,9 +97,61 @@ proc orientation_of {name} {
   error "no orientation is set for macro $name"
 }
 
+# memory pins on M5 tracks
+# The router reaches each 24 nm memory pin on M4 through a via from M5. Where the nearest M5 track lay
+# inside the pin, that via's M4 landing came too close to the memory's own M4 supply bars, 48 nm in from
+# the edge, and the pin faces had 4,100 spacing faults. Each memory therefore moves away from its pin
+# face by less than one track pitch, until the outer edge of its pins lies on an M5 track. A keep-out
+# beyond the halo leaves the face to the pin wiring. It is soft, because it covers the row end caps and
+# must still take the hold buffers of the memory inputs.
+set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+set m5_origin [lindex [$m5_grid getGridX] 0]
+set m5_pitch [expr {[lindex [$m5_grid getGridX] 1] - $m5_origin}]
+
+proc pin_face {inst} {
+  set box [$inst getBBox]
+  set west [$box xMax]
+  set east [$box xMin]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set west [expr {min($west, [$pin xMin])}]
+    set east [expr {max($east, [$pin xMax])}]
+  }
+  if {$west == [$box xMin]} {
+    return [list west $west]
+  }
+  return [list east $east]
+}
+
 proc place_fixed {name x y} {
   place_macro -macro_name $name -location [list $x $y] -orientation [orientation_of $name] -exact
-  [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+  set inst [[ord::get_db_block] findInst $name]
+  lassign [pin_face $inst] face edge
+  set offset [expr {($edge - $::m5_origin) % $::m5_pitch}]
+  if {$face eq "west"} {
+    set shift [expr {$offset == 0 ? 0 : $::m5_pitch - $offset}]
+  } else {
+    set shift [expr {-$offset}]
+  }
+  lassign [$inst getLocation] x_dbu y_dbu
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x_dbu + $shift}] $y_dbu
+  $inst setPlacementStatus FIRM
+
+  set box [$inst getBBox]
+  set keepout [expr {round($::env(MACRO_PIN_KEEPOUT) * $::dbu)}]
+  if {$face eq "west"} {
+    set keepout_box [list [expr {[$box xMin] - $keepout}] [$box yMin] [$box xMin] [$box yMax]]
+  } else {
+    set keepout_box [list [$box xMax] [$box yMin] [expr {[$box xMax] + $keepout}] [$box yMax]]
+  }
+  [odb::dbBlockage_create [ord::get_db_block] {*}$keepout_box] setSoft
+  puts [format "memory %-40s %-2s pins face %-4s x %9.3f um, %.3f modulo %.3f" $name [$inst getOrient] $face \
+    [expr {double([$box xMin]) / $::dbu}] [expr {double([$box xMin] % $::m5_pitch) / $::dbu}] \
+    [expr {double($::m5_pitch) / $::dbu}]]
 }
 
 # sample buffer columns
@@ -149,6 +201,27 @@ set_io_pin_constraint -pin_names [get_ports {scan_*}] -region bottom:*
 place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL)
 
 source $flow_dir/grid.tcl
+
+# signal wires off the memories on M5
+# Wires that ran along a memory on M5 took the tracks beside its pins, and the router left end-of-line
+# and cut spacing faults at pins that lie level with the memory's own M4 supply bars. Block M5 over each
+# memory for signal nets, from the second track inside its pin face, once the grid has laid its straps
+# there.
+set m5 [[ord::get_db_tech] findLayer M5]
+set face_clearance [expr {$m5_pitch + [$m5 getWidth] / 2}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[lindex [pin_face $inst] 0] eq "west"} {
+    set cover [list [expr {[$box xMin] + $face_clearance}] [$box yMin] [$box xMax] [$box yMax]]
+  } else {
+    set cover [list [$box xMin] [$box yMin] [expr {[$box xMax] - $face_clearance}] [$box yMax]]
+  }
+  [odb::dbObstruction_create $block $m5 {*}$cover] setExceptPGNetsObstruction
+}
+
 source $flow_dir/check_macros.tcl
 source $flow_dir/check_supply.tcl
 
