@@ -39,7 +39,49 @@ the placed standard cells without taps and macros.
      - not routed
      - 38,509
      - 105,324
+   * - R1, pins on M5 tracks
+     - ``route_memory_pins.rst``
+     - GDS
+     - +79.4 (``clk_ref``)
+     - 0
+     - 0 failing at FF
+     - 0 (9 edges over the adjusted capacity)
+     - 0 (third route call)
+     - 38,509
+     - 114,346
+   * - S1, sign-off of R1
+     - ``signoff_six_lanes.rst``
+     - full sign-off
+     - +83.5 (func)
+     - 0
+     - +7.1 (func and shift, FF)
+     - as R1
+     - 0 judged, 62,559 stock markers
+     - 38,509
+     - 114,346
+   * - R2, M5 blocked over the memories
+     - ``route_memory_pins.rst``
+     - GDS
+     - +96.2 (``clk_ref``)
+     - 0
+     - 0 failing at FF
+     - 0 (2 edges over the adjusted capacity)
+     - 0 (first route call)
+     - 38,509
+     - 114,331
+   * - S2, sign-off of R2
+     - ``signoff_six_lanes.rst``
+     - layout and timing checks, still running
+     - +103.5 (func)
+     - 0
+     - +7.3 (func and shift, FF)
+     - as R2
+     - 0 router violations, DRC not finished
+     - 38,509
+     - 114,331
 
 The lane count at first synthesis is in ``lane_count.rst``.
 ``placed.png`` is the layout picture of run P2, written by
-``make place record-picture``.
+``make place record-picture``, and ``routed.png`` that of run R2, reduced
+from ``make route-picture``. From R1 on, slacks are those of the final
+stage's extracted timing, or sign-off's for S runs, with clocks propagated.
