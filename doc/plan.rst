@@ -323,8 +323,26 @@ faces east is mirrored (MY). Stacked banks abut, and each macro column has a
 halo that leaves room for a few hold buffers on each input.
 
 The outline is a rectangle with aspect at most 1.5:1 at 56% starting
-utilization. It is derived from the synthesized area in the runs record of
-the first placement and fixed at RTL freeze.
+utilization, fixed at RTL freeze from the synthesized netlist at
+``LANE_COUNT`` 6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Figure
+   * - cell and macro area of the synthesized netlist
+     - 21,566 um2
+   * - core at 56% utilization
+     - 38,511 um2
+   * - core, 727 rows of 0.27 um by 3,633 sites of 0.054 um
+     - 196.182 x 196.290 um, 38,509 um2, aspect 1.001
+   * - die, with a 1.08 um margin on each side
+     - 198.342 x 198.450 um, 39,361 um2
+
+A square core keeps the bank columns, 134.4 um of abutting banks, inside the
+height with room for the south band, and gives the west to east data path
+and the north to south message paths the same length.
 
 Power grid
 ----------
@@ -340,6 +358,15 @@ That is about 2 W/mm2, and up to 3 W/mm2 over the RSRP columns. Static IR
 drop is limited to 3% on each rail, judged with the supply fed at bump sites
 on a 50 um pitch on M9, each bump modelled as feed points on the straps under
 its pad, with bumps over the macro columns.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``9548401``, with ``LANE_COUNT`` 6 and the
+outline of the floorplan section. The reports of the first full sign-off
+run called for no RTL change: its failures lay in the sign-off
+configuration and the power grid. A later RTL change needs a reason from a
+report, a review or a failing test, and is recorded in ``runs/``.
 
 Verification
 ------------

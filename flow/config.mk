@@ -47,8 +47,9 @@ export CORE_UTILIZATION = 56
 export CORE_ASPECT = 1.0
 export CORE_ASPECT_MAX = 1.5
 export CORE_MARGIN = 1.08
-export CORE_ROWS =
-export CORE_SITES =
+# The outline is fixed at RTL freeze: 727 rows by 3,633 sites, the core that 56% of the synthesized area gave.
+export CORE_ROWS = 727
+export CORE_SITES = 3633
 export MACRO_PLACE_HALO = 2.16 2.16
 export MACRO_PIN_KEEPOUT = 3.24
 export INGRESS_WIDTH = 18
