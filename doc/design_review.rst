@@ -64,8 +64,9 @@ Findings
      - One scan mux at the root and three clock gates behind it, the
        divided gates enabled by the divider, all held open by ``scan_en``
        in ``shift``.
-     - insertion delay and skew tables of both modes at SS and FF (first
-       routed layout, not yet run)
+     - ``make clock-report`` on layout R2, both modes at SS and FF:
+       insertion at most 271 ps, skew at most 42 ps (passing); sign-off
+       ``slack`` with pulse width in run S1 (passing)
    * - R5
      - A divider held in the ``clk_ref`` reset gave the divided domains no
        edge during reset, so they kept stale state after release.
@@ -89,22 +90,25 @@ Findings
      - serious
      - M7 straps join M6 to M8 at the kit's cut pitches, and bumps are
        modelled as feed points on the straps under each pad.
-     - sign-off ``ir`` on the first routed layout (not yet run)
+     - sign-off ``ir`` on layout R2 with the workload's power (165.5 mW at
+       TT): 2.39% on VDD and 2.97% on VSS (passing)
    * - R8
      - ED registers 60 ps behind the west and north port registers sit 51
        ps from the mean, over the 30 ps of sign-off's port-register rule.
      - minor
      - All ``clk_ref`` port registers hang from one tree level, within
        25 ps of their mean.
-     - sign-off ``clocks`` on the routed layout (not yet run)
+     - sign-off ``clocks`` in run S1 (passing); port registers within
+       11.8 ps of their mean on layout R2
    * - R9
      - The cell estimate left out hold buffers on 1,448 macro inputs, about
        7,000 cells.
      - minor
      - SRAM clock pins are clocked about 40 ps early, and the placed count
        is taken as synthesis plus 8,000 until a routed count exists.
-     - hold-buffer and placed cell counts in the runs table (first routed
-       layout, not yet run)
+     - layout R2: 8,320 hold buffers and 114,331 placed cells, with the
+       memory clock pins 14 to 30 ps early at SS rather than 40 (runs
+       table)
    * - C1
      - Triggers were ordered when parsed, not when complete: a clear sent
        behind a report stalled by ``msg_out_ready`` zeroed entries before
