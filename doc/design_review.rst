@@ -47,8 +47,9 @@ Findings
        the carrier's hand-off register at most once per ``clk_div2``
        cycle, and the path is register, 2:1 select, register.
      - bench run ``handoff`` (every lane finishing SSS jobs of one carrier
-       together, RSRP count equal to job count, passing); hand-off path in
-       the crossing report (not yet run)
+       together, RSRP count equal to job count, passing); hand-off path
+       among the ``clk_ref`` to ``clk_div2`` paths of the crossing report
+       (setup +144 ps at SS, hold +11.7 ps at FF)
    * - R3
      - Real-time traffic offers about 12 of the pool's 128 taps a cycle, so
        a real-time workload cannot show 16 taps per lane per cycle.
@@ -141,5 +142,5 @@ Findings
        the sequencer, and the divider clear and all domain resets come only
        from the last one.
      - bench run ``reset`` (``rst_n`` falling in each cycle of a transfer,
-       passing); the crossing check of sign-off on the reset synchronizer
-       (not yet run)
+       passing); the crossing check of sign-off, whose reset item finds
+       ``rst_n`` reaching only the synchronizer (run S1, passing)
