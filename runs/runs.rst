@@ -79,8 +79,20 @@ the placed standard cells without taps and macros.
      - 0 router violations, DRC not finished
      - 38,509
      - 114,331
+   * - S3, full sign-off of R2
+     - ``signoff_full_run.rst``
+     - full sign-off
+     - +103.5 (func)
+     - 0
+     - +7.3 (func and shift, FF)
+     - as R2
+     - 0 (258 rules)
+     - 38,509
+     - 114,331
 
 The lane count at first synthesis is in ``lane_count.rst``.
+``signoff.csv`` holds the figures of run S3, written by the sign-off
+command's ``--record``.
 ``placed.png`` is the layout picture of run P2, written by
 ``make place record-picture``, and ``routed.png`` that of run R2, reduced
 from ``make route-picture``. From R1 on, slacks are those of the final

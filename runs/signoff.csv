@@ -1,0 +1,20 @@
+name,figure,value
+dme,bench_cycles,122362
+dme,bench_taps_per_lane_cycle,15.92
+dme,bench_taps_per_lane_cycle_one_carrier,15.687
+dme,bench_taps_per_lane_cycle_one_carrier_steady,16.031
+dme,bench_taps_per_lane_cycle_two_carriers,15.851
+dme,bench_taps_per_lane_cycle_two_carriers_steady,16.012
+dme,cell_area_um2,18984.5
+dme,core_area_um2,38508.6
+dme,die_area_um2,39361
+dme,excepted_endpoints,1137
+dme,exceptions,8
+dme,hold_slack_ns,0.007263
+dme,max_delays_ns,0.9042
+dme,period_ns,0.9042
+dme,power_mw,165.587
+dme,setup_slack_ns,0.103456
+dme,synth_cells,100862
+dme,timed_endpoints,114563
+dme,wire_length_um,745730
