@@ -5,6 +5,7 @@ module dme_pool
 ) (
   input  logic                         clk_ref,
   input  logic                         rst_ref,
+  input  logic                         scan_en,
   input  logic                         div4_last,
 
   // sample buffers
@@ -66,7 +67,7 @@ module dme_pool
     end
   end
 
-  // reference taps of index round_cycle + 1
+  // reference taps of index round_cycle + 1, registered
   logic [31:0] column_a;
   logic [31:0] column_b;
   logic [6:0]  pss_index;
@@ -78,6 +79,7 @@ module dme_pool
   dme_reference_table u_reference_table (
     .clk_ref         (clk_ref),
     .rst_ref         (rst_ref),
+    .scan_en         (scan_en),
     .div4_last       (div4_last),
     .round_cycle     (round_cycle),
     .ref_write_valid (ref_write_valid),

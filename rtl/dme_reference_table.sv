@@ -1,6 +1,7 @@
 module dme_reference_table (
   input  logic        clk_ref,
   input  logic        rst_ref,
+  input  logic        scan_en,
   input  logic        div4_last,
   input  logic [6:0]  round_cycle,
   input  logic        ref_write_valid,
@@ -12,17 +13,8 @@ module dme_reference_table (
   output logic [31:0] column_b
 );
 
-  // Every cell rotates its 128 taps by one position each cycle, so position 0 holds tap round_cycle + 1 of
-  // every cell and no read select is needed. A word is written into positions 0 to 15 in the one cycle of the
-  // round in which they are about to hold its taps. A job reads tap k at round cycle k - 1, so it sees each
-  // write either wholly before or wholly after it reads that word's taps. The taps are not reset, and a reset
-  // moves round_cycle against the rotation, so the references must be written again after a reset.
-  //
-  // The stored bits are the taps inverted in odd round cycles. Each step then takes the inverted output of the
-  // next flop, which the kit's flops give without an inverter, and the write, always in an even cycle, stores
-  // the data inverted.
-  logic [31:0][127:0] stored_a;
-  logic [31:0][127:0] stored_b;
+  // The taps stay where they are written, one clock gate for each word of 16 taps, and a registered column
+  // select reads tap round_cycle + 1 of every cell. The taps are not reset.
 
   // write command capture
   logic        pulse_seen;
@@ -32,6 +24,7 @@ module dme_reference_table (
   logic [31:0] pending_data;
   logic        write_now;
   logic [31:0] write_cell;
+  logic [7:0]  write_word;
   logic        write_arm;
   logic        capture;
 
@@ -63,47 +56,98 @@ module dme_reference_table (
   assign ref_write_busy = pending;
 
   // write slot
-  // Word w lands at the end of round cycle 16w - 2, so the cycle before it is 16w - 3.
-  assign write_arm = pending && (round_cycle == {pending_word - 3'd1, 4'b1101});
+  // Word w lands at the end of round cycle 16w - 3, one edge before the column register takes its first
+  // tap, so a job reads the whole old or the whole new word. The gate enable is registered in 16w - 4.
+  assign write_arm = pending && (round_cycle == {pending_word - 3'd1, 4'b1100});
 
   always_ff @(posedge clk_ref) begin
     if (rst_ref) begin
       write_now <= 1'b0;
       write_cell <= '0;
+      write_word <= '0;
     end else begin
       write_now <= write_arm;
       for (int e = 0; e < 32; e++) begin
         write_cell[e] <= write_arm && (pending_cell == 5'(e));
       end
-    end
-  end
-
-  // rotation and write
-  always_ff @(posedge clk_ref) begin
-    for (int e = 0; e < 32; e++) begin
-      stored_a[e] <= ~{stored_a[e][0], stored_a[e][127:1]};
-      stored_b[e] <= ~{stored_b[e][0], stored_b[e][127:1]};
-      if (write_cell[e]) begin
-        for (int t = 0; t < 16; t++) begin
-          stored_a[e][t] <= !pending_data[2 * t];
-          stored_b[e][t] <= !pending_data[2 * t + 1];
-        end
+      for (int w = 0; w < 8; w++) begin
+        write_word[w] <= write_arm && (pending_word == 3'(w));
       end
     end
   end
 
-  always_comb begin
-    for (int e = 0; e < 32; e++) begin
-      column_a[e] = stored_a[e][0] ^ round_cycle[0];
-      column_b[e] = stored_b[e][0] ^ round_cycle[0];
+  // stored words
+  // In shift, scan_en holds every word gate open, so the tap flops shift with their chains.
+  logic [31:0][127:0] taps_a;
+  logic [31:0][127:0] taps_b;
+
+  for (genvar i = 0; i < 256; i++) begin : gen_word
+    logic        word_clock;
+    logic [31:0] word;
+
+    dme_clock_gate u_word_gate (
+      .clk         (clk_ref),
+      .enable      (write_cell[i / 8] && write_word[i % 8]),
+      .test_enable (scan_en),
+      .gated_clock (word_clock)
+    );
+
+    always_ff @(posedge word_clock) begin
+      word <= pending_data;
+    end
+
+    for (genvar t = 0; t < 16; t++) begin : gen_tap
+      assign taps_a[i / 8][16 * (i % 8) + t] = word[2 * t];
+      assign taps_b[i / 8][16 * (i % 8) + t] = word[2 * t + 1];
     end
   end
 
-  // check
+  // select index
+  // The index runs two ahead of round_cycle, so the column register holds tap round_cycle + 1.
+  logic [6:0] select_index;
+
+  always_ff @(posedge clk_ref) begin
+    if (rst_ref) begin
+      select_index <= 7'd2;
+    end else begin
+      select_index <= select_index + 7'd1;
+    end
+  end
+
+  // Select on the slow index bits first and on bit 0 last, so that the wide first levels of the tree
+  // switch only when the upper bits change.
+  function automatic logic select_tap(logic [127:0] taps, logic [6:0] index);
+    logic [127:0] level;
+    level = taps;
+    for (int b = 6; b >= 0; b--) begin
+      for (int k = 0; k < (1 << b); k++) begin
+        level[k] = index[b] ? level[k + (1 << b)] : level[k];
+      end
+    end
+    return level[0];
+  endfunction
+
+  // column register
+  always_ff @(posedge clk_ref) begin
+    for (int e = 0; e < 32; e++) begin
+      column_a[e] <= select_tap(taps_a[e], select_index);
+      column_b[e] <= select_tap(taps_b[e], select_index);
+    end
+  end
+
+  // checks
   always_ff @(posedge clk_ref) begin
     if (!rst_ref && capture) begin
       assert (!pending)
         else $error("reference write issued while the previous one is pending");
+    end
+  end
+
+  // The column register takes the taps of word w at the ends of round cycles 16w - 2 to 16w + 13.
+  always_ff @(posedge clk_ref) begin
+    if (!rst_ref && write_now) begin
+      assert (7'(round_cycle + 7'd2 - {pending_word, 4'b0000}) > 7'd14)
+        else $error("reference word %0d lands inside its read window", pending_word);
     end
   end
 

@@ -233,6 +233,7 @@ module dme_top #(
   ) u_pool (
     .clk_ref           (clock_ref),
     .rst_ref           (reset_ref),
+    .scan_en           (scan_en),
     .div4_last         (div4_last),
     .read_data         (buffer_read_data),
     .read_enable       (buffer_read_enable),
