@@ -46,7 +46,8 @@ PLACE_SETTINGS = $(LAYOUT_SETTINGS) PLACE_THREADS DONT_USE_CELLS MIN_ROUTING_LAY
   TIE_LOW_CELL TIE_HIGH_CELL
 PICTURE_SETTINGS = draw DESIGN_TOP LEF_FILES
 
-.PHONY: synth floorplan scan global place ci-flow equivalence early record-picture record-units vt-share clean FORCE
+.PHONY: synth floorplan scan global place ci-flow equivalence early record-picture record-units select-path vt-share clean \
+  FORCE
 
 synth: $(SYNTH_DIR)/$(DESIGN_TOP).v
 floorplan: $(BUILD)/floorplan/$(DESIGN_TOP).odb
@@ -117,6 +118,11 @@ equivalence: $(BUILD)/global/$(DESIGN_TOP).odb
 
 early: $(BUILD)/place/$(DESIGN_TOP).odb
 	signoff run signoff/dme.toml --early $(BUILD)/place/$(DESIGN_TOP).def
+
+# setup slack of the reference table's column select, at placement unless REPORT_STAGE names another stage
+select-path: $(BUILD)/place/$(DESIGN_TOP).odb
+	$(measure) scripts/select_path.tcl > $(BUILD)/place/select_path.log 2>&1 || (tail -20 $(BUILD)/place/select_path.log; exit 1)
+	grep -h "^select path" $(BUILD)/place/select_path.log
 
 # SLVT share of the final netlist, which sign-off does not measure
 vt-share:
