@@ -585,7 +585,7 @@ def cause_report(data, kept_now):
     # chains needed nowhere, by their least slack without the chain
     spare = [root for root, names in chain_buffers.items() if not any(name in kept_now[0.0] for name in names)
              and min(sinks[pin].get("worst", math.inf) for pin in chain_sinks[root]) >= 0]
-    margin = [root for root in spare if min(sinks[pin]["worst"] for pin in chain_sinks[root]) < 10.0]
+    margin = [root for root in spare if min(sinks[pin].get("worst", math.inf) for pin in chain_sinks[root]) < 10.0]
     wider = [root for root in spare if root not in margin]
     count = lambda roots: sum(len(chain_buffers[root]) for root in roots)
     causes.append((count(margin), f"chains that no mode or corner needs, whose sinks keep 0 to 10 ps without them "
