@@ -31,6 +31,12 @@ sdc = ["constraints/dme_func.sdc"]
 name = "shift"
 sdc = ["constraints/dme_shift.sdc"]
 
+# release 1.1 power goal
+# Workload power at TT, with the reference table's taps held still, against 164.6 mW in release 1.0.
+[[goal]]
+figure = "power_mw"
+max = 150
+
 # reset
 [[crossing]]
 scheme = "reset"
