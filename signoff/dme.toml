@@ -45,6 +45,21 @@ modes = ["func"]
 reason = "rst_n is asserted asynchronously and released through the two-flop reset synchronizer on clk_ref"
 
 
+# reference writes against running jobs
+# The second bench writes a cell's reference word while its SSS candidate jobs run, at 128 consecutive delays
+# for two words, and checks that each job used the whole old or the whole new word. The last run is short.
+[[extra_bench]]
+top = "dme_reference_tb"
+files = ["tb/models/fakeregfile_128x64.v", "tb/models/fakeram7_256x32.v", "tb/models/synchronizer_flop.sv",
+         "tests/reference/dme_reference_tb.sv"]
+plusargs = [
+  "+cell=0 +word=0 +first=816 +trials=64 +seed=1",
+  "+cell=0 +word=0 +first=880 +trials=64 +seed=2",
+  "+cell=31 +word=7 +first=928 +trials=64 +seed=3",
+  "+cell=31 +word=7 +first=992 +trials=64 +seed=4",
+  "+cell=13 +word=3 +first=850 +trials=4 +group=4 +seed=5",
+]
+
 # scan
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
