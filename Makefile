@@ -135,3 +135,4 @@ clean:
 include tools/scan.mk
 include tools/finish.mk
 include tools/handoff.mk
+include tools/reference.mk

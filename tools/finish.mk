@@ -147,6 +147,7 @@ signoff:
 	$(MAKE) hold-buffers || status=1; \
 	$(MAKE) vt-share || status=1; \
 	$(MAKE) scan-check xcheck CHECK_NETLIST=$(BUILD)/final/$(DESIGN_TOP).v || status=1; \
+	$(MAKE) reference-check reference-check-bad || status=1; \
 	exit $$status
 
 clean-finish:
