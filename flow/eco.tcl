@@ -56,8 +56,11 @@ if {$failing > 0} {
   write_stage eco
   extract_parasitics -ext_model_file $rules -for_timing
 } else {
+  # The copy keeps the routed files' dates, which lie before this stage's stamp, so date it now or make
+  # runs the stage again.
   foreach suffix {odb def} {
     file copy -force $::env(BUILD_DIR)/route/$top.$suffix $::env(BUILD_DIR)/eco/$top.$suffix
+    file mtime $::env(BUILD_DIR)/eco/$top.$suffix [clock seconds]
   }
 }
 
