@@ -148,3 +148,61 @@ Findings
      - bench run ``reset`` (``rst_n`` falling in each cycle of a transfer,
        passing); the crossing check of sign-off, whose reset item finds
        ``rst_n`` reaching only the synchronizer (run S5, passing)
+
+Release 1.1 findings
+--------------------
+
+Release 1.1 holds the reference taps still behind word clock gates and reads
+them through a registered column select (plan, RTL freeze). One review of
+the change, from the requirements, the specification and the proposal, gave
+the findings below, and the proposal was changed as stated before its RTL
+was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The 1.0 write slot lands word ``w`` at the edge at which the 1.1
+       column register takes tap ``16w``, so a job on a cell whose word 3
+       is rewritten gets old tap 48 and new taps 49 to 63, against the
+       interface's rule of a whole old or a whole new word.
+     - serious
+     - The word lands at the end of round cycle ``16w - 3``, before the
+       column register takes its first tap.
+     - the table's assertion that no word lands inside its read window;
+       ``make reference-check``, a write command in each of the 128 round
+       cycles for every word of cells 0, 18 and 31 (passing);
+       the second bench ``dme_reference_tb``, rewrites against running
+       SSS jobs at 128 delays for two words, run by sign-off's coverage and
+       mutant checks on the sources of commit ``bf1e7bf`` (passing).
+       ``make reference-check-bad`` and ``make reference-top-bad`` fail
+       both benches on the 1.0 slot
+   * - P2
+     - The cell and area figures left out the select buffers and the wider
+       write fan-out.
+     - minor
+     - Figures restated as about 8,400 cells, 750 um2 and 58% utilization
+       of cells and macros over the core.
+     - run S8: 103,992 synthesized, 110,485 placed and 114,291 routed
+       cells; 57.1% of the core in cells and macros after synthesis and
+       65.6% after routing (55.7% and 63.5% in release 1.0)
+   * - P3
+     - The table's flops are about 40% of the ``clk_ref`` sinks (8,192 of
+       about 20,600), not 30%.
+     - minor
+     - Figure corrected.
+     - clock tree power of run S8, 11.98 mW against 14.38 mW in release 1.0
+       (run S6), by the sign-off command's power check
+   * - P4
+     - The select path is about 13 levels with the index decode and
+       fan-out buffers, about 700 ps at SS against about 827 ps.
+     - minor
+     - The index is a register of its own, two ahead of the round counter.
+     - ``make select-path`` on the placement: +116.5 ps (run P3) and
+       +121.8 ps (run T5, whose layout S8 rebuilt byte for byte), 16 cells

@@ -23,8 +23,8 @@ clock gates, and never reach a port, so the top sees no generated clock.
 The clock insertion delay is in the Liberty models, as the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the clock pin,
 early and late, over the clock's input slew. Read it there for the corner in
-use. In the closure run S5 the registers' mean clock arrival at SS was
-260.9 to 270.2 ps over the three trees, and the latest 284.2 ps
+use. In release 1.1 (run S8) the registers' mean clock arrival at SS was
+280.7 to 289.3 ps over the three trees, and the latest 298.9 ps
 (``make clock-report``).
 
 Reset
@@ -88,7 +88,7 @@ captures from it must therefore see its clock about one insertion delay after
 the block's ``clk_ref`` pin. The top balances those registers to the block's
 insertion delay, or the difference comes out of the budgets above. Inside,
 the port registers of the west, north and east edges stay within 25 ps of
-the mean (13.0 ps in run S5).
+the mean (7.3 ps in run S8).
 
 Pins and supply
 ---------------
@@ -149,8 +149,8 @@ Each rail thus has 16 bumps, one every 50 um along a row, and the order
 flips from row to row so that both rails serve each edge alike.
 
 The limit is a static drop of 3% on each rail, from the bump to the cells.
-With these bumps the closure run S5 measured 1.27% on VDD and 1.69% on VSS
-at the workload power of 164.6 mW at TT.
+With these bumps run S8 measured 1.27% on VDD and 1.44% on VSS at the
+workload power of 142.3 mW at TT.
 The chip's own drop up to the bumps adds to it, so the chip's supply budget
 must leave room for the block's share.
 
@@ -166,8 +166,8 @@ divider's and the reset synchronizer's included. The SRAMs are not scanned.
 In functional mode both are low, and each ``scan_out`` passes a gate on
 ``scan_mode`` and stays low.
 
-Each chain stays within one clock tree. In the closure run S5 the 11
-chains of the ``clk_ref`` tree hold 1,868 or 1,869 flops, the 3 of
+Each chain stays within one clock tree. In run S8 the 11
+chains of the ``clk_ref`` tree hold 1,875 or 1,876 flops, the 3 of
 ``clk_div2`` 1,717 and the 2 of ``clk_div4`` 1,091 or 1,092. The kit's scan
 flop has only an inverted output, so a chain with an odd number of flops
 inverts. ``make scan-check`` lists the length and inversion of each
@@ -218,8 +218,8 @@ Each model is checked before ``make handoff`` passes. It is timed in a small
 top that holds the block as its one cell, and the worst setup and hold slack
 of each data port is compared with the full netlist and parasitics in the
 same port context, with a tolerance of 2 ps. A model arc differs from the
-netlist only through its tables over clock and data slew, by at most 0.68 ps
-in the four views of run S5. The tolerance leaves about three times that
+netlist only through its tables over clock and data slew, by at most 0.64 ps
+in the four views of run S8. The tolerance leaves about three times that
 and is under a tenth of the 27 ps setup uncertainty, so an arc off by one small
 buffer's delay fails. ``make handoff-check`` prints the comparison, and
 ``make handoff-check-bad`` shows it rejecting an altered arc, a tightened

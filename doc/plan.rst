@@ -83,18 +83,18 @@ Size
 
 ``LANE_COUNT`` is the top's sizing parameter, and 6 to 10 lanes are allowed.
 The block has 6, the smallest allowed count and the nearest to the
-requirement's size. At that count it has 100,862 standard cells and 20
-memories after synthesis of this commit, 105,324 cells after placement (run
-P2) and 109,327 after routing (closure run S5), which adds the clock trees
-and 3,418 hold buffers. The requirement's 50,000 cells was an estimate, and the
-design is neither padded nor cut to meet it.
+requirement's size. In release 1.1 it has 103,992 standard cells and 20
+memories after synthesis, 110,485 cells after placement and 114,291 after
+routing (run S8), which adds the clock trees and 2,707 hold buffers. Release
+1.0 had 100,862, 105,271 and 109,327 (run S6). The requirement's 50,000
+cells was an estimate, and the design is neither padded nor cut to meet it.
 
-The table counts each unit in a synthesis that keeps the units as
-hierarchy. No logic is optimised across a kept border, so that netlist has
-104,575 standard cells, 3.7% more than the flat one, and its counts serve to
-compare units. Registers are the kit's flops, whose only output is the
-inverted QN, and an inverter on QN is one that reads such an output. A cell
-of the top level counts with the unit whose registers its output reaches.
+The table counts each unit of release 1.1 in a synthesis that keeps the
+units as hierarchy. That netlist has 103,875 standard cells, 0.1% fewer than
+the flat one, and its counts serve to compare units. Registers are the kit's
+flops, whose only output is the inverted QN, and an inverter on QN is one
+that reads such an output. A cell of the top level counts with the unit
+whose registers its output reaches.
 
 .. list-table::
    :header-rows: 1
@@ -106,116 +106,116 @@ of the top level counts with the unit whose registers its output reaches.
      - Inverters on QN
      - Memories
    * - Clock and reset
-     - 39
-     - 7.3
+     - 40
+     - 7.4
      - 16
-     - 8
+     - 7
      -
    * - Ingress
-     - 666
-     - 97.6
+     - 667
+     - 97.8
      - 228
      - 220
      -
    * - Energy unit
-     - 17,597
-     - 2,608.5
+     - 17,193
+     - 2,595.4
      - 3,696
-     - 2,370
+     - 1,903
      -
    * - Occupancy statistics
-     - 2,007
-     - 247.3
+     - 2,001
+     - 246.0
      - 354
-     - 329
+     - 337
      - 4, 1,376 um2
    * - Sample buffers
-     - 2,102
-     - 297.8
+     - 2,128
+     - 299.8
      - 552
      - 548
      - 8, 2,202 um2
    * - Correlator pool, lanes
-     - 30,672
-     - 4,593.0
+     - 31,262
+     - 4,615.9
      - 7,146
-     - 3,192
+     - 3,686
      -
    * - Correlator pool, bank selects
-     - 5,622
-     - 627.8
+     - 2,409
+     - 339.8
      - 384
      - 384
      -
    * - Correlator pool, reference table
-     - 10,553
-     - 2,628.7
-     - 8,267
-     - 73
+     - 12,928
+     - 3,097.7
+     - 8,346
+     - 112
      -
    * - Correlator pool, PSS reference
-     - 113
-     - 10.6
+     - 117
+     - 10.8
      - 0
      - 0
      -
    * - Correlator pool, rounds and read schedule
-     - 1,461
-     - 209.2
+     - 1,467
+     - 210.7
      - 315
      - 267
      -
    * - Scheduler, windows and assignment
-     - 18,281
-     - 2,452.6
+     - 18,147
+     - 2,445.6
      - 3,476
-     - 3,002
+     - 2,928
      -
    * - Scheduler, hand-off
-     - 1,223
-     - 166.2
+     - 1,295
+     - 170.3
      - 218
      - 218
      -
    * - RSRP accumulators, update
-     - 3,475
-     - 408.6
+     - 3,382
+     - 406.1
      - 512
-     - 322
+     - 335
      -
    * - RSRP accumulators, input, squaring and banks
-     - 1,576
-     - 226.3
+     - 1,598
+     - 227.3
      - 295
      - 295
      - 8, 2,202 um2
    * - Messages, inbound queue
-     - 1,099
-     - 161.0
+     - 1,134
+     - 158.2
      - 300
-     - 44
+     - 263
      -
    * - Messages, parser and registers
-     - 5,582
-     - 817.8
+     - 5,600
+     - 824.7
      - 1,691
-     - 1,664
+     - 1,672
      -
    * - Report packing, reports
-     - 1,390
-     - 190.1
+     - 1,380
+     - 189.4
      - 138
      - 138
      -
    * - Report packing, outbound queue
-     - 1,093
-     - 157.2
+     - 1,101
+     - 158.3
      - 302
-     - 302
+     - 301
      -
    * - Shared between units
-     - 8
-     - 0.8
+     - 10
+     - 0.7
      - 0
      - 5
      -
@@ -226,11 +226,15 @@ of the top level counts with the unit whose registers its output reaches.
      - 0
      -
    * - Total
-     - 104,575
-     - 15,909.6
-     - 27,890
-     - 13,381
+     - 103,875
+     - 16,102.9
+     - 27,969
+     - 13,619
      - 20, 5,779 um2
+
+The reference table grew from 10,553 cells and 2,628.7 um2 in release 1.0
+to 12,928 cells and 3,097.7 um2, with the 64 column flops, the select and
+the 256 word gates in place of the rotation's write selects.
 
 Correlator pool and scheduler
 -----------------------------
@@ -251,12 +255,25 @@ of the first plan. A tap ``conj(r) * x`` is computed as ``(1 - j)`` times
 values, and the metric ``|Re C| + |Im C|`` is twice the larger magnitude of
 the two rotated sums.
 
-The SSS reference table holds 32 cells of 128 taps in flops. Each cell's taps
-rotate by one place each cycle in step with the rounds, so a lane reads the
-tap of the cycle through a 35:1 select (32 cells and 3 PSS references) and no
-column select is needed. A written word lands when its slot comes round, so a
-job sees a whole word, old or new. The rotation restarts at reset, which is
-why the references must be written again after a reset.
+The SSS reference table holds 32 cells of 128 taps in flops, written one
+word of 16 taps at a time. The taps stay where they are written. Each word
+of 32 flops has a clock gate of its own (``dme_clock_gate``), which the table
+opens for one ``clk_ref`` cycle in the word's write slot, and ``scan_en``
+holds every word gate open in ``shift``, so the tap flops shift with their
+chains. A column select takes one tap of all 32 cells, 64 bits, into the
+column register, so in round cycle ``c`` the lanes see tap ``c + 1`` and
+pick their cell through a 35:1 select (32 cells and 3 PSS references). The
+select index is a register of its own that runs two ahead of the round
+counter. The select tree takes the slow index bits first and bit 0 last, so
+most of it switches only when the upper bits change.
+
+The column register takes the taps of word ``w`` at the ends of round
+cycles ``16w - 2`` to ``16w + 13``. A written word lands at the end of round
+cycle ``16w - 3``, one edge before the first of them, so a job reads each
+word whole, old or new (P1). An assertion in the table flags a word that
+lands inside its read window. The taps are not reset, and the references
+must still be written again after a reset, as the interface specification
+requires.
 
 A job reads 143 samples, 72 words of two samples. Lanes with the same
 carrier and span form a group, and each word read is broadcast to the whole
@@ -322,7 +339,9 @@ held for one slow cycle, which ``clk_ref`` logic samples once, in the cycle
 in which ``div2_last`` or ``div4_last`` is high.
 
 The three trees are balanced to one insertion target of about 300 ps from
-the ``clk_ref`` pin. The SRAM clock pins are clocked about 40 ps ahead of
+the ``clk_ref`` pin. The reference table's 256 word gates sit below the
+``clk_ref`` root gate, and their branches are balanced with the rest of the
+tree. The SRAM clock pins are clocked about 40 ps ahead of
 their registers, so the SRAMs' input hold is met by clock-to-output (R9). The
 ``clk_ref`` port registers on the west, north and east edges hang from one
 tree level and stay within 25 ps of their mean arrival (R8).
@@ -381,9 +400,13 @@ and stitched after global placement. Each chain stays within one clock
 tree, since a link between two trees sees the derate on both gate branches
 and needed a hold buffer in most cases (``hold_buffers.rst``). The chains
 are shared out so that the longest is as short as the split allows: 11 on
-the ``clk_ref`` tree of about 1,869 flops, 3 on ``clk_div2`` of 1,717 and 2
+the ``clk_ref`` tree of about 1,876 flops, 3 on ``clk_div2`` of 1,717 and 2
 on ``clk_div4`` of about 1,092. Within a tree the flops are cut into strips
 by x, and each chain snakes through columns about 12 um wide in its strip.
+The 32 flops of a reference table word take the word's centre as their
+place, so they follow one another on the branch of their word gate, and
+only the first and last link of a word cross to another branch
+(``reference_table_layout.rst``).
 ASAP7's scan flop has only an inverted output, so chains invert. No chain
 ends on the synchronizer's first stage. The SRAMs are not scanned.
 
@@ -472,11 +495,11 @@ leave on the east edge and the scan ports sit on the south edge.
     west: smp_*, clk_ref, rst_n       south: scan_*             east: ed_flag[15:0]
 
 Only the memories and the pins are fixed, and the placer settles the logic
-freely. In the closure layout (``units.png``) the lanes fill the west half
+freely. In the release 1.1 layout (``units.png``) the lanes fill the west half
 between and east of the sample-buffer columns, the reference table lies in
-the south-west band, the energy unit in the north-east, the scheduler in the
-south centre and east around the histogram RAMs, and the messages in the
-centre. Bank select, the sample-buffer logic and the RSRP update logic stand
+the south-east quarter around the histogram RAMs, the energy unit in the
+centre and east, the scheduler in the north centre, and the messages
+between them. Bank select, the sample-buffer logic and the RSRP update logic stand
 where the diagram puts them.
 
 The eight sample-buffer banks stand in two columns of four with their pins
@@ -545,111 +568,136 @@ pitch off in both axes, with straps 1.6 um wide every 12.5 um. That served
 the south-west corner from VSS pads 33 um away, and the drop there reached
 2.97% (run S3). The straps and bumps above gave 1.27% on VDD and 1.69% on
 VSS in the closure run S5, after a trial on the placement of R2
-(``grid_and_bumps.rst``).
+(``grid_and_bumps.rst``), and 1.27% and 1.44% in release 1.1 (run S8).
 
 Power
 -----
 
-The workload power at TT is 164.6 mW in the closure run S5, measured with
-the activity of the bench's workload run. Over the core that is 4.3 W/mm2.
-More than half of it is in the memories. The split below is that of run S3
-on layout R2, whose total of 165.6 mW lies within 1% of it.
+The workload power at TT is 142.3 mW in release 1.1 (run S8), measured with
+the activity of the bench's workload run, against 164.6 mW in release 1.0
+(run S6). Over the core that is 3.7 W/mm2. Most of it is in the memories.
+The reference table's taps no longer shift, so the table's registers and the
+``clk_ref`` tree below them are quiet except in a write slot.
 
 .. list-table::
    :header-rows: 1
 
    * - Part
-     - Power (mW)
+     - Release 1.0, S6 (mW)
+     - Release 1.1, S8 (mW)
    * - memories, by their Liberty views
+     - 65.1
      - 65.1
    * - memories, by the fixed figures of the sign-off limits (1.6 mW for
        each 128x64, 0.7 mW for each 256x32)
      - 28.4
+     - 28.4
    * - registers
-     - 45.8
+     - 46.0
+     - 26.7
    * - clock trees and clock gates
-     - 15.1
+     - 14.4
+     - 12.0
    * - logic and buffers
-     - 11.1
+     - 10.7
+     - 10.2
    * - total
-     - 165.6
+     - 164.6
+     - 142.3
 
-The cells and the memories' Liberty views give 137.2 mW, of which 114.9 mW
-is internal power, 19.6 mW switching power and 2.8 mW leakage. The fixed
-memory figures stand outside that split.
+The cells and the memories' Liberty views give 113.9 mW in S8, of which
+95.6 mW is internal power, 15.5 mW switching power and 2.8 mW leakage. The
+fixed memory figures stand outside that split.
 
 By unit, registers, memories and clock gates count where their names place
 them. Logic and buffers that synthesis and layout left unnamed count with the
 unit whose registers or memories their outputs reach, so logic that writes
-another unit's registers counts with that unit. The units together take the
-total less the clock trees and the fixed memory figures.
+another unit's registers counts with that unit. Clock tree buffers count
+apart. Both columns come from the same script on each run's instance table
+(``unit_size.rst``). The word gates count with the reference table here, so
+the clock trees read 14.37 and 11.79 mW, less than the sign-off figures
+above.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - Power (mW)
-     - Share
+     - Release 1.0, S6 (mW)
+     - Release 1.1, S8 (mW)
    * - Clock and reset
      - 0.05
-     - 0.0%
+     - 0.06
    * - Ingress
-     - 0.63
-     - 0.4%
+     - 0.60
+     - 0.62
    * - Energy unit
-     - 4.03
-     - 2.4%
+     - 3.96
+     - 3.97
    * - Occupancy statistics
      - 3.62
-     - 2.2%
+     - 3.61
    * - Sample buffers
-     - 37.96
-     - 22.9%
+     - 37.80
+     - 37.73
    * - Correlator pool, lanes
-     - 20.40
-     - 12.3%
+     - 20.44
+     - 20.61
    * - Correlator pool, bank selects
-     - 1.44
-     - 0.9%
+     - 1.42
+     - 1.49
    * - Correlator pool, reference table
      - 20.85
-     - 12.6%
+     - 0.85
    * - Correlator pool, rounds and read schedule
      - 0.52
-     - 0.3%
+     - 0.52
    * - Scheduler, windows and assignment
-     - 4.88
-     - 2.9%
+     - 4.90
+     - 4.91
    * - Scheduler, hand-off
      - 0.35
-     - 0.2%
+     - 0.38
    * - RSRP accumulators, update
      - 0.37
-     - 0.2%
+     - 0.37
    * - RSRP accumulators, input, squaring and banks
-     - 25.06
-     - 15.1%
+     - 25.05
+     - 25.05
    * - Messages, inbound queue
-     - 0.58
-     - 0.4%
+     - 0.57
+     - 0.57
    * - Messages, parser and registers
-     - 0.63
-     - 0.4%
+     - 0.59
+     - 0.59
    * - Report packing, reports
      - 0.06
-     - 0.0%
+     - 0.06
    * - Report packing, outbound queue
      - 0.42
-     - 0.3%
+     - 0.43
+   * - Clock trees
+     - 14.37
+     - 11.79
    * - Shared between units
      - 0.25
-     - 0.2%
+     - 0.30
    * - Top level and ports
      - 0.00
-     - 0.0%
-   * - Units together
-     - 122.08
-     - 73.7%
+     - 0.00
+   * - Fixed memory figures of the limits
+     - 28.40
+     - 28.40
+   * - Total
+     - 164.59
+     - 142.32
+
+The reference table fell from 20.85 to 0.85 mW, under the 3 mW that the
+change expected. Its tap flops now switch only in a write slot, and what
+remains is mostly the 256 word gates, the column register and the select.
+The clock trees
+lost 2.6 mW with the 8,192 table flops that the ``clk_ref`` tree no longer
+clocks in every cycle. The sign-off configuration holds the release to a
+goal of at most 150 mW.
 
 RTL freeze
 ----------
@@ -660,6 +708,15 @@ run called for no RTL change: its failures lay in the sign-off
 configuration and the power grid. A later RTL change needs a reason from a
 report, a review or a failing test, and is recorded in ``runs/``.
 
+Release 1.1 changes the SSS reference table after freeze (commit
+``23aebc3``). The reason is the power split of release 1.0 (Power), in
+which the table took 20.85 mW of the 164.6 mW workload power, the most of
+any logic unit. Its 8,192 tap flops shifted one place in every ``clk_ref``
+cycle and were about 40% of the ``clk_ref`` tree's sinks, and the
+requirement counts clock-tree toggling in the modem's power plan. The
+change keeps the interface, the outline, the pins, the memories, the grid
+and the bumps, and its review findings are P1 to P4 of the design review.
+
 Verification
 ------------
 
@@ -668,6 +725,8 @@ The interface specification and an untimed SystemVerilog reference model
 (``tb/``) is written from the specification and the model. Its workload run
 saturates the pool with a sweep of 32 cells over the whole buffer of every
 carrier and prints ``FIGURE taps_per_lane_cycle``, which must be at least
-15.8. The sign-off command runs the bench on the RTL and on the netlists,
-coverage and mutants, and judges equivalence, crossings, timing in both modes
-at SS and FF, the layout, the grid and the decks.
+15.8. A second bench (``tests/reference``) rewrites a cell's reference word
+while jobs run on that cell and checks that each job used the whole old or
+the whole new word (P1). The sign-off command runs the bench on the RTL and
+on the netlists, coverage and mutants, and judges equivalence, crossings,
+timing in both modes at SS and FF, the layout, the grid and the decks.

@@ -159,13 +159,53 @@ the placed standard cells without taps and macros.
      - 0 (258 rules)
      - 38,509
      - 109,327
+   * - P3, release 1.1 table
+     - ``reference_table_layout.rst``
+     - detailed placement
+     - +98.1 (``clk_ref``)
+     - 0
+     - not run
+     - not routed
+     - not routed
+     - 38,509
+     - 110,407
+   * - T4, release 1.1 table
+     - ``reference_table_layout.rst``
+     - full sign-off (``record`` against 1.0 failing)
+     - +72.7 (func)
+     - 0
+     - +3.5 (func, FF)
+     - 0
+     - 0 (258 rules)
+     - 38,509
+     - 116,450
+   * - T5, words stitched together
+     - ``reference_table_layout.rst``
+     - GDS
+     - +71.5 (``clk_ref``, final stage)
+     - 0
+     - not run
+     - 0
+     - 0 (first route call)
+     - 38,509
+     - 114,291
+   * - S8, ``make signoff`` of release 1.1 layout
+     - ``release_1_1.rst``
+     - SIGNOFF PASS
+     - +78.6 (func)
+     - 0
+     - +6.8 (func and shift, FF)
+     - 0
+     - 0 (258 rules)
+     - 38,509
+     - 114,291
 
 The lane count at first synthesis is in ``lane_count.rst``.
-``signoff.csv`` holds the figures of run S5, written by the sign-off
+``signoff.csv`` holds the figures of run S8, written by the sign-off
 command's ``--record``.
 ``placed.png`` is the layout picture of run P2, written by
-``make place record-picture``, ``routed.png`` that of run S5, reduced
-from ``make route-picture``, and ``units.png`` the final layout of S5
+``make place record-picture``, ``routed.png`` that of run S8, reduced
+from ``make route-picture``, and ``units.png`` the final layout of S8
 coloured by unit, from ``make record-units``. T runs were made in scratch
 copies of the working tree. From R1 on, slacks are those of the final
 stage's extracted timing, or sign-off's for S runs, with clocks propagated.

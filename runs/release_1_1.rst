@@ -1,0 +1,95 @@
+Release 1.1 runs
+================
+
+Release 1.1 holds the reference table's taps still behind word clock gates
+(``reference_table_layout.rst``). Its layout was judged in run S8, one
+``make signoff`` on a clean clone of commit ``5c48c55`` with an empty build
+folder, at the pinned thread counts, started in the background. The clone
+held the RTL, the stitch by word and the power goal, but not yet the
+reference-write benches, which change no layout.
+
+::
+
+  S8  SIGNOFF PASS dme: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  S8  PASS  goals        3 of 3 items passed
+  S8  power_mw: 142.32 (at most 150)
+  S8  clock report func SS: within every limit
+  S8  crossing report: every crossing meets setup, hold and skew
+  S8  handoff check shift SS: PASS, 154 ports judged, 0 not judged, 4 untimed, largest difference 0.64 ps, tolerance 2 ps
+  S8  hold buffers func FF: 2707 buffers, 1881 chains, 1907 sinks (1 untimed), 27967 scan links
+  S8  VT SHARE PASS: SLVT 1.0% of cells (limit 25%)
+  S8  scan flush: PASS
+  S8  unknown control outputs: PASS
+
+S8 took 38.8 min on eight cores and rebuilt the final DEF of run T5 byte for
+byte. Its ``--record`` wrote ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S6, release 1.0 (``c72eb68``)
+     - S8, release 1.1 layout (``5c48c55``)
+   * - verdict
+     - PASS
+     - PASS
+   * - setup at SS, hold at FF
+     - +105.6 ps, +5.9 ps
+     - +78.6 ps, +6.8 ps
+   * - worst crossing, setup and hold
+     - +100.7 ps, +11.2 ps
+     - +73.0 ps, +13.6 ps
+   * - static drop, VDD and VSS
+     - 1.27%, 1.69%
+     - 1.27%, 1.44%
+   * - workload power at TT
+     - 164.6 mW
+     - 142.3 mW
+   * - clock tree power (sign-off figure)
+     - 14.4 mW
+     - 12.0 mW
+   * - reference table power
+     - 20.85 mW
+     - 0.85 mW
+   * - synthesized, placed, routed cells
+     - 100,862, 105,271, 109,327
+     - 103,992, 110,485, 114,291
+   * - cells and macros over the core, synthesized and routed
+     - 55.7%, 63.5%
+     - 57.1%, 65.6%
+   * - hold buffers
+     - 3,418
+     - 2,707
+   * - SLVT share
+     - 0.7%
+     - 1.0%
+   * - bench cycles of the workload run
+     - 122,362
+     - 127,738
+
+Power by unit comes from ``scripts/unit_size.py power`` on each run's
+instance table, final netlist and report, with the typical Liberty files
+that the power check read (``unit_size.rst``). The two columns are in the
+plan (Power).
+
+Setup slack fell by 27 ps. The worst path lies in the scheduler, from a
+sweep's span register to its late flag (+78.6 ps), and the next ones are
+``clk_div4`` to ``clk_ref`` crossings into the scheduler's window lengths.
+The table's select path kept +121.8 ps at placement. The block was placed
+anew around the larger table, which moved from the south-west to the
+south-east, and the scheduler's paths grew. That was seen in the layout
+pictures and the reports and not traced path by path. The workload run of the bench takes 5,376 more
+cycles. It writes the 256 reference words before it measures throughput,
+and each write waits for its word's slot, which is now one cycle earlier in
+the round. The cause of the longer run was taken from that reasoning and
+not traced in the waveforms. Throughput is 15.92 taps per lane per cycle in
+both releases.
+
+Coverage and mutants of the second bench
+----------------------------------------
+
+The sign-off command's coverage and mutant checks of S8 ran the main bench
+alone, which is what binds at a release. Both passed, with the three
+survivors of release 1.0 (``mutants.rst``) and no survivor in the table. The
+draw numbers them 15, 92 and 97: the first is the mutant 14 of release 1.0,
+on the same expression, drawn one place later.
