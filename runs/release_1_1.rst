@@ -85,11 +85,43 @@ the round. The cause of the longer run was taken from that reasoning and
 not traced in the waveforms. Throughput is 15.92 taps per lane per cycle in
 both releases.
 
+Release runs S9 and S10
+-----------------------
+
+Release 1.1 is commit ``6c4632b``. Run S9 is one ``make signoff`` on a clean
+clone of it with an empty build folder, started in the background, and now
+also runs the reference-write bench and its rejection of the 1.0 slot. Run
+S10 is ``signoff run signoff/dme.toml --release`` in the same clone right
+after it, which applies the release bars, leaves nothing open and compares
+the run's figures with ``runs/signoff.csv``.
+
+::
+
+  S9   SIGNOFF PASS dme: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  S9   reference slot 1.1: unit bench passed
+  S9   reference slot 1.0: rejected by the unit bench, with and without assertions
+  S9   VT SHARE PASS: SLVT 1.0% of cells (limit 25%)
+  S9   scan flush: PASS
+  S9   unknown control outputs: PASS
+  S10  PASS  goals        3 of 3 items passed
+  S10  PASS  record       21 of 21 items passed
+  S10  SIGNOFF PASS dme: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+S9 took 40.2 min on eight cores and S10 31.6 min. S9 rebuilt the final DEF
+of S8 byte for byte, with the same clock, crossing, hand-off and hold-buffer
+reports, and its ``--record`` left ``runs/signoff.csv`` unchanged, so the
+figures of S8 above are also those of the release. The ECO stage ran once,
+where S8 had run it a second time before its clock report. No check was
+skipped, waived or left open.
+
 Coverage and mutants of the second bench
 ----------------------------------------
 
 The sign-off command's coverage and mutant checks of S8 ran the main bench
 alone, which is what binds at a release. Both passed, with the three
-survivors of release 1.0 (``mutants.rst``) and no survivor in the table. The
+survivors of release 1.0 (``mutants.rst``) and no survivor in the table.
+With the second bench added, on the sources of commit ``bf1e7bf`` and in
+S9, they passed again with the same survivors, and the main bench alone
+reached 99.5% of lines and 99.0% of branches. The
 draw numbers them 15, 92 and 97: the first is the mutant 14 of release 1.0,
 on the same expression, drawn one place later.

@@ -199,13 +199,34 @@ the placed standard cells without taps and macros.
      - 0 (258 rules)
      - 38,509
      - 114,291
+   * - S9, ``make signoff`` of release 1.1
+     - ``release_1_1.rst``
+     - SIGNOFF PASS
+     - +78.6 (func)
+     - 0
+     - +6.8 (func and shift, FF)
+     - 0
+     - 0 (258 rules)
+     - 38,509
+     - 114,291
+   * - S10, ``--release`` run of release 1.1
+     - ``release_1_1.rst``
+     - SIGNOFF PASS, release bars
+     - +78.6 (func)
+     - 0
+     - +6.8 (func and shift, FF)
+     - 0
+     - 0 (258 rules)
+     - 38,509
+     - 114,291
 
 The lane count at first synthesis is in ``lane_count.rst``.
-``signoff.csv`` holds the figures of run S8, written by the sign-off
-command's ``--record``.
+``signoff.csv`` holds the figures of runs S8 and S9, which are equal,
+written by the sign-off command's ``--record``.
 ``placed.png`` is the layout picture of run P2, written by
 ``make place record-picture``, ``routed.png`` that of run S8, reduced
 from ``make route-picture``, and ``units.png`` the final layout of S8
-coloured by unit, from ``make record-units``. T runs were made in scratch
+coloured by unit, from ``make record-units``. Both are pixel for pixel those
+of S9. T runs were made in scratch
 copies of the working tree. From R1 on, slacks are those of the final
 stage's extracted timing, or sign-off's for S runs, with clocks propagated.
