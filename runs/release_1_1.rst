@@ -125,3 +125,11 @@ S9, they passed again with the same survivors, and the main bench alone
 reached 99.5% of lines and 99.0% of branches. The
 draw numbers them 15, 92 and 97: the first is the mutant 14 of release 1.0,
 on the same expression, drawn one place later.
+
+The two reference-write benches were written from the specification and the
+table's port list, apart from the RTL. Their writer also read the table's
+write-command capture and the comment that gives the 1.1 slot, so the
+benches are not wholly independent of the RTL in that part. The top-level
+bench uses the SSS candidate jobs of a DRS window, not a sweep, because a
+write packet waits for a sweep ahead of it to complete (interface
+specification, section Order), so no write can land while a sweep runs.
