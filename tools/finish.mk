@@ -5,6 +5,10 @@ measure = $(LAYOUT) -threads $(REPORT_THREADS) -exit
 FINISH_INPUTS = $(STAGE_INPUTS) flow/corners.tcl flow/check_supply.tcl flow/report_timing.tcl
 FINISH_SETTINGS = $(LAYOUT_SETTINGS) ROUTE_THREADS DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 FINAL = $(BUILD)/final/$(DESIGN_TOP)
+export LAYOUT_STAGE ?= final
+export CROSSING_NAMED
+REPORT_DIR = $(BUILD)/$(LAYOUT_STAGE)
+REPORT_LAYOUT = $(REPORT_DIR)/$(DESIGN_TOP)
 
 .PHONY: cts route eco final gds route-picture unit-picture clock-report crossing-report crossing-report-bad \
   hold-buffers finish-reports signoff clean-finish
@@ -87,66 +91,72 @@ $(FINAL)_units.png: $(STAMP_DIR)/unit_picture
 	convert $(FINAL)_units_layout.png mvg:$(FINAL)_units_legend.mvg -append +repage -depth 8 $@
 
 # clock and crossing reports
+# LAYOUT_STAGE names the layout that the reports read, the release 1.1 final layout unless the ECO's is given.
 # Each mode and corner is timed in a session of its own, as sign-off does.
-clock-report: $(FINAL).odb
+clock-report: $(REPORT_LAYOUT).odb
 	status=0; \
 	for mode in func shift; do for corner in SS FF; do \
 	  REPORT_MODE=$$mode REPORT_CORNER=$$corner $(measure) scripts/clock_report.tcl \
-	    > $(BUILD)/final/clock_report_$${mode}_$$corner.log 2>&1 || status=1; \
-	  grep -h "^clock report" $(BUILD)/final/clock_report_$${mode}_$$corner.log; \
+	    > $(REPORT_DIR)/clock_report_$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep -h "^clock report" $(REPORT_DIR)/clock_report_$${mode}_$$corner.log; \
 	done; done; \
-	cat $(BUILD)/final/clock_report_*.txt > $(BUILD)/final/clock_report.txt; exit $$status
+	cat $(REPORT_DIR)/clock_report_*.txt > $(REPORT_DIR)/clock_report.txt; exit $$status
 
-crossing-report: $(FINAL).odb
+crossing-report: $(REPORT_LAYOUT).odb
 	status=0; \
 	for corner in SS FF; do \
 	  REPORT_CORNER=$$corner $(measure) scripts/crossing_report.tcl \
-	    > $(BUILD)/final/crossing_report_$$corner.log 2>&1 || status=1; \
+	    > $(REPORT_DIR)/crossing_report_$$corner.log 2>&1 || status=1; \
 	done; \
-	$(measure) scripts/crossing_report.tcl > $(BUILD)/final/crossing_report.log 2>&1 || status=1; \
-	cat $(BUILD)/final/crossing_report.rst; exit $$status
+	$(measure) scripts/crossing_report.tcl > $(REPORT_DIR)/crossing_report.log 2>&1 || status=1; \
+	cat $(REPORT_DIR)/crossing_report.rst; exit $$status
 
 # A budget of 400 ps must fail the report on the divided-clock pairs.
-crossing-report-bad: $(FINAL).odb
-	mkdir -p $(BUILD)/final/crossing_bad
+crossing-report-bad: $(REPORT_LAYOUT).odb
+	mkdir -p $(REPORT_DIR)/crossing_bad
 	for corner in SS FF; do \
-	  CROSSING_BUDGET=400 CROSSING_REPORT_DIR=$(abspath $(BUILD))/final/crossing_bad REPORT_CORNER=$$corner \
-	    $(measure) scripts/crossing_report.tcl > $(BUILD)/final/crossing_bad/report_$$corner.log 2>&1 || exit 1; \
+	  CROSSING_BUDGET=400 CROSSING_REPORT_DIR=$(abspath $(REPORT_DIR))/crossing_bad REPORT_CORNER=$$corner \
+	    $(measure) scripts/crossing_report.tcl > $(REPORT_DIR)/crossing_bad/report_$$corner.log 2>&1 || exit 1; \
 	done
-	! CROSSING_BUDGET=400 CROSSING_REPORT_DIR=$(abspath $(BUILD))/final/crossing_bad $(measure) scripts/crossing_report.tcl \
-	  > $(BUILD)/final/crossing_bad/report.log 2>&1
-	grep -E '^crossing report: [0-9]+ failures' $(BUILD)/final/crossing_bad/report.log
+	! CROSSING_BUDGET=400 CROSSING_REPORT_DIR=$(abspath $(REPORT_DIR))/crossing_bad $(measure) scripts/crossing_report.tcl \
+	  > $(REPORT_DIR)/crossing_bad/report.log 2>&1
+	grep -E '^crossing report: [0-9]+ failures' $(REPORT_DIR)/crossing_bad/report.log
 	@echo "crossing report bad input: rejected"
 
 # hold buffers by endpoint, mode, corner and place
-hold-buffers: $(FINAL).odb
-	rm -f $(BUILD)/final/hold_buffers_*.tsv $(BUILD)/final/hold_buffers.txt; \
+hold-buffers: $(REPORT_LAYOUT).odb
+	rm -f $(REPORT_DIR)/hold_buffers_*.tsv $(REPORT_DIR)/hold_buffers.txt; \
 	status=0; \
 	for mode in func shift; do for corner in SS FF; do \
 	  REPORT_MODE=$$mode REPORT_CORNER=$$corner $(measure) scripts/hold_buffers.tcl \
-	    > $(BUILD)/final/hold_buffers_$${mode}_$$corner.log 2>&1 || status=1; \
-	  grep -h "^hold buffers" $(BUILD)/final/hold_buffers_$${mode}_$$corner.log; \
+	    > $(REPORT_DIR)/hold_buffers_$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep -h "^hold buffers" $(REPORT_DIR)/hold_buffers_$${mode}_$$corner.log; \
 	done; done; \
-	python3 scripts/hold_buffers.py $(BUILD)/final > $(BUILD)/final/hold_buffers.log 2>&1 || status=1; \
-	grep -A20 "^Causes" $(BUILD)/final/hold_buffers.log || tail -5 $(BUILD)/final/hold_buffers.log; exit $$status
+	python3 scripts/hold_buffers.py $(REPORT_DIR) > $(REPORT_DIR)/hold_buffers.log 2>&1 || status=1; \
+	grep -A20 "^Causes" $(REPORT_DIR)/hold_buffers.log || tail -5 $(REPORT_DIR)/hold_buffers.log; exit $$status
 
 finish-reports: clock-report crossing-report
 
 # sign-off from a clean checkout
-# Every check and script runs, and the target fails at the end if any of them failed. The run writes its
-# figures to runs/signoff.csv, which is committed with the run's record.
+# Release 1.1 is built to GDS, then the ECO of release 1.2 on its final database. The sign-off command
+# runs on both configurations, and the layout scripts on the ECO layout, whose views are handed off.
+# Every check and script runs, and the target fails at the end if any of them failed. The runs write
+# their figures to runs/signoff.csv, which is committed with the run's record.
 SIGNOFF_FLAGS ?= --record -j 8
+ECO_REPORTS = LAYOUT_STAGE=patch_final CROSSING_NAMED='u_energy.align_restart*'
 signoff:
-	$(MAKE) clean clean-finish clean-handoff
+	$(MAKE) clean clean-finish clean-handoff clean-patch
 	$(MAKE) gds route-picture unit-picture
+	$(MAKE) patch-gds patch-picture patch-unit-picture
 	status=0; \
 	signoff run signoff/dme.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) clock-report || status=1; \
-	$(MAKE) crossing-report || status=1; \
-	$(MAKE) handoff || status=1; \
-	$(MAKE) hold-buffers || status=1; \
-	$(MAKE) vt-share || status=1; \
-	$(MAKE) scan-check xcheck CHECK_NETLIST=$(BUILD)/final/$(DESIGN_TOP).v || status=1; \
+	signoff run signoff/dme_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) clock-report $(ECO_REPORTS) || status=1; \
+	$(MAKE) crossing-report $(ECO_REPORTS) || status=1; \
+	$(MAKE) handoff $(ECO_REPORTS) || status=1; \
+	$(MAKE) hold-buffers $(ECO_REPORTS) || status=1; \
+	$(MAKE) vt-share $(ECO_REPORTS) || status=1; \
+	$(MAKE) scan-check xcheck CHECK_NETLIST=$(BUILD)/patch_final/$(DESIGN_TOP).v || status=1; \
 	$(MAKE) reference-check reference-check-bad || status=1; \
 	exit $$status
 

@@ -37,31 +37,32 @@ handoff-check: $(HANDOFF_CHECKS)
 	@grep -hE '^[a-z_]+ +[0-9]+ |^(context|not judged|handoff check)' $(HANDOFF_CHECKS) | sed '1i port          bits mode   corner     setup     model    diff      hold     model    diff'
 
 # layout stream
-$(HANDOFF)/$(DESIGN_TOP).gds: $(FINAL).gds
+$(HANDOFF)/$(DESIGN_TOP).gds: $(REPORT_LAYOUT).gds
 	mkdir -p $(@D)
 	cp $< $@
 
 # abstract and netlists
-$(HANDOFF)/$(DESIGN_TOP).lef $(HANDOFF)/$(DESIGN_TOP).v $(HANDOFF)/$(DESIGN_TOP)_physical.v &: $(FINAL).odb \
+# The abstract check takes each layer's minimum spacing and width from the technology LEF in LEF_FILES.
+$(HANDOFF)/$(DESIGN_TOP).lef $(HANDOFF)/$(DESIGN_TOP).v $(HANDOFF)/$(DESIGN_TOP)_physical.v &: $(REPORT_LAYOUT).odb \
   flow/handoff_layout.tcl scripts/handoff_lef_check.py
 	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	$(call handoff_session,,) flow/handoff_layout.tcl > $(HANDOFF_WORK)/layout.log 2>&1 \
 	  || (tail -20 $(HANDOFF_WORK)/layout.log; exit 1)
-	python3 scripts/handoff_lef_check.py --lef $(HANDOFF)/$(DESIGN_TOP).lef --def $(FINAL).def \
+	python3 scripts/handoff_lef_check.py --lef $(HANDOFF)/$(DESIGN_TOP).lef --def $(REPORT_LAYOUT).def \
 	  >> $(HANDOFF_WORK)/layout.log 2>&1; status=$$?; grep -E '^(physical|abstract|fault|handoff)' $(HANDOFF_WORK)/layout.log; \
 	  if [ $$status -ne 0 ]; then rm -f $(HANDOFF)/$(DESIGN_TOP).lef; exit 1; fi
 
 # parasitics
 # The kit has one set of RC rules, which serves the slow and the fast corner alike, so one extraction
 # stands for both and its name says so.
-$(HANDOFF_SPEF): $(FINAL).spef
+$(HANDOFF_SPEF): $(REPORT_LAYOUT).spef
 	mkdir -p $(@D)
 	{ echo "// $(DESIGN_TOP): one extraction with the kit's only RC rules, for the SS and the FF corner alike"; cat $<; } > $@.part
 	mv $@.part $@
 
 # resolved constraints and the port context of the check
 $(HANDOFF)/$(DESIGN_TOP)_%.sdc $(HANDOFF_WORK)/netlist_context_%.sdc $(HANDOFF_WORK)/top_context_%.sdc &: \
-  $(FINAL).odb $(FINAL).spef $(HANDOFF_CONSTRAINTS) flow/handoff_constraints.tcl
+  $(REPORT_LAYOUT).odb $(REPORT_LAYOUT).spef $(HANDOFF_CONSTRAINTS) flow/handoff_constraints.tcl
 	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	$(call handoff_session,$*,) flow/handoff_constraints.tcl > $(HANDOFF_WORK)/constraints_$*.log 2>&1 \
 	  || (tail -20 $(HANDOFF_WORK)/constraints_$*.log; exit 1)
@@ -70,7 +71,7 @@ $(HANDOFF)/$(DESIGN_TOP)_%.sdc $(HANDOFF_WORK)/netlist_context_%.sdc $(HANDOFF_W
 # timing models
 # From the mode's constraints without set_driving_cell, whose delay on the clock port the model would
 # count into every arc.
-$(HANDOFF)/$(DESIGN_TOP)_%.lib: $(FINAL).odb $(FINAL).spef $(HANDOFF_CONSTRAINTS) flow/handoff_model.tcl
+$(HANDOFF)/$(DESIGN_TOP)_%.lib: $(REPORT_LAYOUT).odb $(REPORT_LAYOUT).spef $(HANDOFF_CONSTRAINTS) flow/handoff_model.tcl
 	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	grep -v '^\s*set_driving_cell' constraints/dme_$(word 1,$(subst _, ,$*)).sdc > $(HANDOFF_WORK)/model_$*.sdc
 	! grep -q set_driving_cell $(HANDOFF_WORK)/model_$*.sdc
@@ -100,7 +101,8 @@ $(HANDOFF_WORK)/check_%.log: $(HANDOFF)/$(DESIGN_TOP)_%.lib $(HANDOFF_WORK)/netl
 	mv $@.part $@
 
 # A model with one arc 5 ps off, and a tolerance below the models' own error, must both fail the
-# comparison, and an abstract without its M8 supply shapes the abstract check.
+# comparison, and an abstract without its M8 supply shapes, or with a slit through its M3 obstruction,
+# the abstract check.
 handoff-check-bad: $(HANDOFF)/$(DESIGN_TOP)_func_SS.lib $(HANDOFF_WORK)/netlist_func_SS.tsv \
   $(HANDOFF_WORK)/top_context_func_SS.sdc $(HANDOFF)/$(DESIGN_TOP).lef
 	mkdir -p $(HANDOFF_WORK)/bad
@@ -109,8 +111,11 @@ handoff-check-bad: $(HANDOFF)/$(DESIGN_TOP)_func_SS.lib $(HANDOFF_WORK)/netlist_
 	$(call handoff_expect_failure,$(call check_model,func_SS,$(HANDOFF_WORK)/bad/arc.lib,$(HANDOFF_WORK)/bad/arc.txt,),$(HANDOFF_WORK)/bad/arc.log,^fail: smp_valid over)
 	$(call handoff_expect_failure,$(call check_model,func_SS,$(HANDOFF)/$(DESIGN_TOP)_func_SS.lib,$(HANDOFF_WORK)/bad/tolerance.txt,HANDOFF_TOLERANCE=0.05),$(HANDOFF_WORK)/bad/tolerance.log,^handoff check func SS: FAIL)
 	sed '/^      LAYER M8 ;/,/^    END/{/^    END/!d}' $(HANDOFF)/$(DESIGN_TOP).lef > $(HANDOFF_WORK)/bad/supply.lef
-	$(call handoff_expect_failure,python3 scripts/handoff_lef_check.py --lef $(HANDOFF_WORK)/bad/supply.lef --def $(FINAL).def,$(HANDOFF_WORK)/bad/supply.log,^fault: supply pin VDD has no shape on M8)
-	@echo "hand-off check bad inputs: all three rejected"
+	$(call handoff_expect_failure,python3 scripts/handoff_lef_check.py --lef $(HANDOFF_WORK)/bad/supply.lef --def $(REPORT_LAYOUT).def,$(HANDOFF_WORK)/bad/supply.log,^fault: supply pin VDD has no shape on M8)
+	sed -E '/^    LAYER M3 ;/{n;s/^( +RECT +)(\S+) (\S+) (\S+) (\S+) ;/\1\2 \3 90 \5 ;\n\1 90.1 \3 \4 \5 ;/}' \
+	  $(HANDOFF)/$(DESIGN_TOP).lef > $(HANDOFF_WORK)/bad/gap.lef
+	$(call handoff_expect_failure,python3 scripts/handoff_lef_check.py --lef $(HANDOFF_WORK)/bad/gap.lef --def $(REPORT_LAYOUT).def,$(HANDOFF_WORK)/bad/gap.log,^fault: M3 obstruction leaves)
+	@echo "hand-off check bad inputs: all four rejected"
 
 clean-handoff:
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)

@@ -35,7 +35,13 @@ read_sdc -read_dir $::env(SDC_DIR) $::env(SDC_FILE)
 # The clk_ref gate is enabled by a constant, and would be dropped without dont_touch.
 set_dont_touch [get_cells -hierarchical *u_gate_*.u_cell]
 
-synthesize -stages $out/stages
+# SYNTH_EFFORT raises the effort for the patched copy of the ECO, whose new logic must meet port budgets
+# with no later rebuild. Release 1.1 builds at the default.
+set effort {}
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
+  set effort [list -effort $::env(SYNTH_EFFORT)]
+}
+synthesize -stages $out/stages {*}$effort
 report_results
 write_netlist $out/$top.v
 
