@@ -32,7 +32,7 @@ define stamp
 endef
 
 LAYOUT_SETTINGS = lay_out DESIGN_TOP LIB_FILES PLATFORM_DIR
-SYNTH_SETTINGS = synthesize THREADS DESIGN_TOP LANE_COUNT LIB_FILES SDC_DIR SYNTH_DONT_USE_CELLS
+SYNTH_SETTINGS = synthesize THREADS DESIGN_TOP LANE_COUNT LIB_FILES SDC_DIR SYNTH_DONT_USE_CELLS SYNTH_EFFORT
 FLOORPLAN_SETTINGS = $(LAYOUT_SETTINGS) THREADS LEF_FILES DONT_USE_CELLS PLACE_SITE TAP_CELL TAP_DISTANCE \
   CORE_UTILIZATION CORE_ASPECT CORE_ASPECT_MAX CORE_MARGIN CORE_ROWS CORE_SITES MACRO_PLACE_HALO \
   MACRO_PIN_KEEPOUT MACRO_ORIENTATION INGRESS_WIDTH BANK_SELECT_WIDTH RSRP_UPDATE_WIDTH EAST_BAND_WIDTH \
@@ -126,7 +126,7 @@ select-path: $(BUILD)/place/$(DESIGN_TOP).odb
 
 # SLVT share of the final netlist, which sign-off does not measure
 vt-share:
-	python3 scripts/check_vt_share.py $(BUILD)/final/$(DESIGN_TOP).v
+	python3 scripts/check_vt_share.py $(REPORT_LAYOUT).v
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/global $(BUILD)/place
@@ -136,3 +136,4 @@ include tools/scan.mk
 include tools/finish.mk
 include tools/handoff.mk
 include tools/reference.mk
+include tools/patch.mk

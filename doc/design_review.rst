@@ -206,3 +206,67 @@ was written.
      - The index is a register of its own, two ahead of the round counter.
      - ``make select-path`` on the placement: +116.5 ps (run P3) and
        +121.8 ps (run T5, whose layout S8 rebuilt byte for byte), 16 cells
+
+Release 1.2 findings
+--------------------
+
+Release 1.2 adds the align packet as an ECO on the release 1.1 database
+(plan, Release 1.2). One review of the change, from the requirements, the
+plan and the released specification and RTL, gave the findings below, and
+the plan was changed as stated before the patch was written. The runs named
+in the last column are recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - An align queued behind a sweep of four carriers with 32 cells on six
+       lanes (3,072 jobs, about 59 us) acts more than six 9 us slots late,
+       and one behind a report waits as long as the outbound channel stalls.
+     - serious
+     - The inbound port unit follows the framing and takes an align at the
+       port, ahead of queued packets. The specification gives the restart
+       edge from the acceptance edge and says the align needs
+       ``msg_in_ready`` high.
+     - align bench runs ``test=behind``: aligns behind a running sweep and
+       behind a report stalled by ``msg_out_ready``, checked against their
+       own acceptance edges
+   * - E2
+     - New flops hung on ``clk_div2`` leaves and chains regardless of their
+       domain: a ``clk_ref`` request flop on a ``clk_div2`` leaf captures
+       early and fails equivalence, and a chain across two trees breaks the
+       scan plan.
+     - serious
+     - Each new flop takes a leaf and a chain of its own clock's tree, and
+       the frozen table lists the new sinks of each tree.
+     - equivalence, clocks and frozen of the ECO sign-off run, the clock
+       report and ``make scan-check`` on the ECO layout
+   * - E3
+     - A restart flag read inside the energy lanes changes the next state of
+       about 866 registers, whose cones are 2,500 to 3,000 cells.
+     - serious
+     - The request clears the ED position directly; only the 144 position
+       registers and the request path change.
+     - goals ``cells_added`` and ``nets_rerouted`` of the ECO sign-off run,
+       set from the patch's synthesized size before the first ECO run
+   * - E4
+     - A request seen at two ``clk_div2`` edges restarts a window that a
+       sample between them had just begun.
+     - minor
+     - The request lasts one ``clk_div2`` cycle, and the specification
+       states which sample starts the window.
+     - align bench run ``test=consecutive``: four consecutive samples of one
+       subband around the restart edge, in each phase
+   * - E5
+     - The final database has fill in the free sites, and a removed start
+       cell fails frozen placement.
+     - minor
+     - Fill is listed by its pattern with its reason and laid again at the
+       end.
+     - frozen of the ECO sign-off run

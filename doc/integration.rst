@@ -182,8 +182,10 @@ the registers. Drivers and loads are those of the functional mode.
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/handoff`` from the final
-layout and checks them. ``make signoff`` runs it after the sign-off command.
+``make handoff`` writes the views into ``build/handoff`` from a final layout
+and checks them. ``make signoff`` runs it on the release 1.2 layout
+(``build/patch_final``), the ECO of the release 1.1 final layout, after the
+sign-off command.
 
 .. list-table::
    :header-rows: 1
@@ -193,8 +195,8 @@ layout and checks them. ``make signoff`` runs it after the sign-off command.
    * - ``dme_top.gds``
      - layout stream of the final layout
    * - ``dme_top.lef``
-     - abstract, with 159 signal pins, the supply pins and obstructions on M1
-       to M7, checked against the final DEF
+     - abstract, with 159 signal pins, the supply pins and obstructions that
+       cover M1 to M7 over the whole block, checked against the final DEF
    * - ``dme_top.v``
      - netlist without physical-only cells, for timing with the parasitics
    * - ``dme_top_physical.v``
@@ -223,7 +225,33 @@ in the four views of run S8. The tolerance leaves about three times that
 and is under a tenth of the 27 ps setup uncertainty, so an arc off by one small
 buffer's delay fails. ``make handoff-check`` prints the comparison, and
 ``make handoff-check-bad`` shows it rejecting an altered arc, a tightened
-tolerance and an abstract without its M8 supply shapes.
+tolerance, an abstract without its M8 supply shapes and one with a gap cut
+into an obstruction.
+
+The abstract obstructs M1 to M7 over the whole outline, so the chip's router
+cannot thread a wire through the block, where the block's own sign-off never
+saw one. Each signal pin keeps an opening on its layer from the pin to its
+die edge, as wide as the pin and the layer's minimum spacing on each side.
+The obstructions on M4 and M5, where the pins are, carry a design-rule width
+of the minimum wire width, so the router keeps only the minimum spacing to
+them and a wire can land on the pin. The check rejects any gap in an
+obstruction and any pin whose opening is closed.
+
+Release 1.2
+-----------
+
+Release 1.2 adds the align packet (opcode 0x08, 16-bit subband mask) to the
+inbound channel. It restarts the 9 us energy-detect windows of the subbands
+in its mask at an edge counted from the align's acceptance, so that the
+controller can line the ED grid up with the observation slots of its LBT
+procedure after a defer period. The interface specification (Align) gives
+the restart edge. The align is taken at the port ahead of any queued
+packet, so a running sweep or a stalled report does not delay it, but it
+is taken only while ``msg_in_ready`` is high. A controller that may need to
+align at short notice keeps the inbound queue from filling, for example by
+holding back further packets while a sweep or a report runs. Ports,
+pins, the outline, the supply and the port budgets are those of release
+1.1.
 
 Known limits
 ------------
@@ -246,9 +274,5 @@ Known limits
        which the top cannot reproduce. The models' outputs read up to about
        33 ps tighter than the block's sign-off at SS in layout R2.
      - None needed. The models err on the safe side.
-   * - The LEF obstructions follow the routed shapes on M1 to M7, so gaps
-       between them are open to the top's router.
-     - Add a routing blockage over the block if no over-block routing is
-       wanted.
    * - The kit has one RC rule set, so one extraction serves both corners.
      - Use ``dme_top_SS_FF.spef`` for SS and FF.

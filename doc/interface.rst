@@ -121,6 +121,9 @@ window of subband ``s``, and is low until the first window ends.
 The flag changes at most 16 ``clk_ref`` cycles after the edge that takes the
 window's last sample at the port.
 
+An align packet restarts the windows of chosen subbands at a known time (see
+Align).
+
 RSSI
 ~~~~
 
@@ -281,6 +284,10 @@ Each inbound packet is a header word and its payload words.
      - report
      - ``[15:8]`` kind, ``[1:0]`` carrier
      - none
+   * - 0x08
+     - align
+     - ``[15:0]`` subband mask
+     - none
 
 Fields not listed are ignored. A write of ``N`` words writes addresses
 ``A`` to ``A + N - 1`` in order. A write with ``N = 0`` is malformed: the
@@ -289,6 +296,47 @@ to an address outside the map is ignored, and ``malformed_packets`` is
 incremented once for the packet. A report of an unknown kind is malformed and
 sends nothing. A header with any other opcode is unknown: it is taken alone,
 ``unknown_packets`` is incremented, and the next word is read as a header.
+
+Align
+~~~~~
+
+An align restarts the energy-detect windows of the subbands in its mask, so
+that their 9 us grid starts at a time that the controller knows. It is taken
+at the port, like any header only while ``msg_in_ready`` is high, but it does
+not enter the inbound queue and does not wait for the packets ahead of it. It
+acts at a fixed delay from the edge at which its header moves, however long a
+sweep or a report holds the packets queued before it. An align uses no room
+in the queue, but the controller that may need one at short notice must keep
+``msg_in_ready`` high, by leaving room in the queue.
+
+Edges are numbered from the first rising ``clk_ref`` edge after reset at which
+a word can move on the inbound channel, which ends the first cycle in which
+``msg_in_ready`` is high. That edge is edge 0. The ``clk_div2`` edges are the even
+edges. For an align whose header moves at edge ``A``, the restart edge ``C``
+is ``A + 4`` when ``A`` is even and ``A + 5`` when ``A`` is odd. For each
+subband ``s`` in the mask:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Samples of subband ``s``
+     - Outcome
+   * - taken at edge ``C - 8`` or earlier
+     - belong to the windows before the align; a window whose last sample is
+       among them ends and is decided as usual
+   * - taken at edge ``C - 8`` or earlier in a window that has not ended
+     - dropped, with the window, and no decision is made for it
+   * - taken at edge ``C - 7`` or later
+     - the first of them starts a new window of 276 samples, and windows
+       follow one another from there
+
+Samples of one subband in consecutive cycles are placed by the same rule, so
+the first new window of a stream with samples at edges ``C - 8`` and
+``C - 7`` begins with the second. ``ed_flag[s]`` keeps its value until the
+first new window ends, and the occupancy run of the subband goes on. The RSSI
+windows, the histograms and the counters are not touched, and an align is not
+counted in ``unknown_packets``. The flag latency bound is unchanged. An align
+with an empty mask does nothing.
 
 Order
 ~~~~~
@@ -491,6 +539,33 @@ Requests on one resource
      - ``msg_in_ready`` is low; no word is lost
    * - malformed or unknown packet
      - counted as above; the parser resumes at the next header
+   * - align behind queued packets, a running sweep or a stalled report
+     - the align acts at its own restart edge; the packets ahead of it are
+       carried out afterwards in order
+   * - align when a window's last sample is taken at edge ``C - 8``
+     - that window is decided; the next window starts at edge ``C - 7`` or
+       later
+   * - align when a window would end with a sample taken at edge ``C - 7``
+       or later
+     - that window is dropped undecided, and its samples from edge ``C - 7``
+       on count in the new window
+   * - two aligns on one subband
+     - each acts at its own restart edge; when both edges are equal they act
+       as one, otherwise the second drops the window that the first started
+   * - align and a change of ``RSSI_WINDOW``
+     - independent: the RSSI window restarts as its register change says, and
+       the energy-detect window as the align says
+   * - align and a write of ``ED_THRESHOLD`` still in the queue
+     - the align acts first; windows decided before the write is carried out
+       use the old threshold
+   * - align and a histogram or counters clear
+     - independent: the clear runs when the parser reaches it, and decisions
+       made while it runs are not counted, as for any clear
+   * - align moving at edge 0, the first edge after reset
+     - no sample is dropped, since ``C - 8`` lies before the first sample;
+       windows start as after reset
+   * - align as a write's payload word
+     - a payload word is never a header, so it is written as data
 
 Reset
 -----

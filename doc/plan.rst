@@ -717,6 +717,121 @@ requirement counts clock-tree toggling in the modem's power plan. The
 change keeps the interface, the outline, the pins, the memories, the grid
 and the bumps, and its review findings are P1 to P4 of the design review.
 
+Release 1.2: energy-detect slot alignment
+-----------------------------------------
+
+Release 1.2 adds the align packet of the interface specification, which
+restarts the energy-detect windows of chosen subbands at a known edge. The
+block is frozen, so the change is made as an ECO on the release 1.1 final
+database, and release 1.1 itself still rebuilds from ``rtl/``, ``tb/`` and
+``flow/`` as they are.
+
+The inbound port unit follows the packet framing on ``clk_ref``. It keeps the
+count of payload words still due for the word in its port register, with
+two flags of that count a cycle ahead, so the decode at the port reads
+registers and the opcode alone. An align header is taken at the port, never
+enters the queue and is not seen by the parser. It is marked in
+``align_taken``, and its mask is gathered from the port register into
+``align_mask`` until the next ``clk_div2`` edge takes it. The energy unit
+registers the mask in ``align_restart`` for one ``clk_div2`` cycle, and each
+set bit clears that subband's ED window position. Position 0 already reads
+the sum as empty and makes no decision, so the accumulators, the lanes and
+the close stage are untouched, and only the 144 position registers change
+(E3). A sample that reaches the lane in the cycle of the clear is dropped,
+and the request never lasts two cycles, so a sample in the next cycle always
+starts the new window (E4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Unit
+     - Clock
+     - Bits
+     - Content
+   * - ``payload_remaining``
+     - inbound port
+     - ``clk_ref``
+     - 8
+     - payload words still due after the port register's word
+   * - ``remaining_zero``, ``remaining_one``
+     - inbound port
+     - ``clk_ref``
+     - 1 each
+     - the count is 0 or 1
+   * - ``align_taken``
+     - inbound port
+     - ``clk_ref``
+     - 1
+     - the port register holds an align
+   * - ``align_mask``
+     - inbound port
+     - ``clk_ref``
+     - 16
+     - subbands to restart at the next ``clk_div2`` edge
+   * - ``align_restart``
+     - energy unit
+     - ``clk_div2``
+     - 16
+     - subbands whose ED position clears at the next ``clk_div2`` edge
+
+``align_mask`` to ``align_restart`` is a new ``clk_ref`` to ``clk_div2``
+crossing. It is timed within one ``clk_ref`` period like every other
+crossing, and the crossing report gives it a row of its own. Nothing else
+crosses a clock boundary.
+
+ECO method
+~~~~~~~~~~
+
+The patch ``eco/release_1_2.patch`` changes the RTL and the reference model.
+Make applies it to a copy of the sources (``build/patch_source``) together
+with the new bench, and synthesizes the copy at high effort. The stages
+then work on the release 1.1 final database, each writing one of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Work
+   * - ``patch-insert``
+     - ``eco/cones.py``, ``eco/insert.tcl``
+     - copy the fan-in cones of the changed and added registers from the
+       patched netlist, reuse gates that the release 1.1 layout already
+       holds with the same cell and inputs, reconnect the changed
+       registers, sweep the gates left dead
+   * - ``patch-place``
+     - ``eco/place.tcl``
+     - take the fill out, place the new cells in the free sites nearest
+       their fan-in and fan-out with every start cell locked
+   * - ``patch-clock``
+     - ``eco/clock.tcl``
+     - hang each new flop on the leaf buffer of the nearest flop of its own
+       tree, or of the nearest port register for a flop that reads a port,
+       and stitch it into that tree's chain ahead of the nearest flop (E2)
+   * - ``patch-route``
+     - ``eco/route.tcl``
+     - repair slew and setup of the new logic on global routes with the
+       start cells held, route the changed nets incrementally
+   * - ``patch-repair``
+     - ``eco/repair.tcl``
+     - repair hold of the new logic on extracted wires in the functional
+       mode at FF
+   * - ``patch-final``, ``patch-gds``
+     - ``eco/final.tcl``
+     - lay the fill again, check, extract, write the views and the GDS
+
+The changed registers are the 144 ED positions and the inbound
+``port_valid``, listed in ``eco/changed_registers.txt``. The copy stops
+with an error if any other register of the two units has a different set of
+sources in the patched netlist. The ECO configuration
+(``signoff/dme_eco.toml``) keeps the ports, pins and their order, the
+outline, the place of every start cell, the clock tree and the M8 and M9
+grid of the release 1.1 final database. Its frozen table lists the dead
+gates by name, the fill by its pattern (E5) and the added registers, which
+are new clock sinks. Goals on cells added and nets rerouted come from the
+patch's synthesized size, with their reasons in the configuration.
+
 Verification
 ------------
 

@@ -1,7 +1,7 @@
 set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
 set top $::env(DESIGN_TOP)
-set final_dir $::env(BUILD_DIR)/final
+set final_dir $::env(BUILD_DIR)/$::env(LAYOUT_STAGE)
 set handoff_dir $::env(HANDOFF_DIR)
 
 # one corner, one mode

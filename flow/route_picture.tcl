@@ -1,4 +1,4 @@
-set folder $::env(BUILD_DIR)/final
+set folder $::env(BUILD_DIR)/$::env(LAYOUT_STAGE)
 foreach lef $::env(LEF_FILES) {
   read_lef $lef
 }

@@ -1,4 +1,4 @@
-set folder $::env(BUILD_DIR)/final
+set folder $::env(BUILD_DIR)/$::env(LAYOUT_STAGE)
 set top $::env(DESIGN_TOP)
 foreach lef $::env(LEF_FILES) {
   read_lef $lef

@@ -1,5 +1,5 @@
 set top $::env(DESIGN_TOP)
-set final_dir $::env(BUILD_DIR)/final
+set final_dir $::env(BUILD_DIR)/$::env(LAYOUT_STAGE)
 set report_dir $final_dir
 if {[info exists ::env(CROSSING_REPORT_DIR)]} {
   set report_dir $::env(CROSSING_REPORT_DIR)
@@ -109,6 +109,37 @@ if {[info exists ::env(REPORT_CORNER)]} {
     }
   }
   close $table
+
+  # named crossings
+  # CROSSING_NAMED lists capture registers by pattern, such as a crossing that an ECO added. Each gets
+  # its worst path and the skew of its launch and capture pairs.
+  set named [open $report_dir/crossing_named_$corner.tsv w]
+  if {[info exists ::env(CROSSING_NAMED)]} {
+    foreach pattern $::env(CROSSING_NAMED) {
+      set pins [get_pins -quiet $pattern/D]
+      if {[llength $pins] == 0} {
+        puts "crossing report: no register matches $pattern"
+        exit 1
+      }
+      set paths [find_timing_paths -to $pins -path_delay $side -group_path_count 1000 -endpoint_path_count 1 \
+        -sort_by_slack]
+      set path [lindex $paths 0]
+      set launch [get_name [get_property $path startpoint_clock]]
+      set capture [get_name [get_property $path endpoint_clock]]
+      set values {}
+      foreach each $paths {
+        set launch_pin [clock_pin [[get_property $each startpoint] instance] $launch]
+        set capture_pin [get_property $each endpoint_clock_pin]
+        if {$launch_pin ne "" && $capture_pin ne ""} {
+          lappend values [expr {[latency $capture_pin $capture] - [latency $launch_pin $launch]}]
+        }
+      }
+      puts $named [join [list $pattern $launch $capture [llength $paths] [format %.1f [get_property $path slack]] \
+        [get_full_name [get_property $path startpoint]] [format %.1f [tcl::mathfunc::min {*}$values]] \
+        [format %.1f [tcl::mathfunc::max {*}$values]]] \t]
+    }
+  }
+  close $named
   exit 0
 }
 
@@ -201,6 +232,44 @@ foreach class $classes {
       $slow_low $slow_high $fast_low $fast_high]
   }
   lappend lines "========  ========  ==========  ==================  =================="
+}
+
+# named crossings from both corners
+set named_lines {}
+foreach corner {SS FF} {
+  set file [open $report_dir/crossing_named_$corner.tsv]
+  foreach line [split [string trim [read $file]] \n] {
+    set fields [split $line \t]
+    if {[llength $fields] != 8} {
+      puts "crossing report: unreadable line in crossing_named_$corner.tsv: $line"
+      exit 1
+    }
+    dict set named_rows [lindex $fields 0] $corner [lrange $fields 1 end]
+  }
+  close $file
+}
+if {[info exists named_rows]} {
+  lappend lines "" "Named crossings" [string repeat - 15] ""
+  lappend lines "Each row is a crossing named by its capture registers, with its worst setup at SS, worst hold at"
+  lappend lines "FF and the skew of its launch and capture pairs at both corners."
+  lappend lines "" "==============================  ========  ========  =====  ==========  =========  ================"
+  lappend lines "Capture registers               Launch    Capture   Paths  Setup (ps)  Hold (ps)  Skew (ps)"
+  lappend lines "==============================  ========  ========  =====  ==========  =========  ================"
+  dict for {pattern corners} $named_rows {
+    lassign [dict get $corners SS] launch capture count setup_slack - slow_low slow_high
+    lassign [dict get $corners FF] - - - hold_slack - fast_low fast_high
+    foreach value [list $slow_low $slow_high $fast_low $fast_high] {
+      if {abs($value) > $skew_limit} {
+        incr failures
+      }
+    }
+    if {$setup_slack < 0 || $hold_slack < 0} {
+      incr failures
+    }
+    lappend lines [format "%-30s  %-8s  %-8s  %5d  %10s  %9s  %7.1f to %5.1f" "``$pattern``" $launch $capture $count \
+      $setup_slack $hold_slack [expr {min($slow_low, $fast_low)}] [expr {max($slow_high, $fast_high)}]]
+  }
+  lappend lines "==============================  ========  ========  =====  ==========  =========  ================"
 }
 
 set file [open $report_dir/crossing_report.rst w]

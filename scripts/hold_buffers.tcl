@@ -1,7 +1,7 @@
 set mode $::env(REPORT_MODE)
 set corner $::env(REPORT_CORNER)
 set top $::env(DESIGN_TOP)
-set final_dir $::env(BUILD_DIR)/final
+set final_dir $::env(BUILD_DIR)/$::env(LAYOUT_STAGE)
 set root [file dirname [file dirname [file normalize [info script]]]]
 set output $final_dir/hold_buffers_${mode}_$corner.tsv
 file delete -force $output

@@ -1,0 +1,77 @@
+source [file join [file dirname [info script]] .. flow setup.tcl]
+source $flow_dir/corners.tcl
+define_flow_scenes
+read_db $::env(BUILD_DIR)/patch_clock/$top.odb
+set ::clock_tree_built 1
+read_tree_constraints
+set_dont_use $::env(DONT_USE_CELLS)
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-M7
+set block [ord::get_db_block]
+
+# start cells
+# The release 1.1 cells keep their size and place, so repair may only size and buffer the new cells.
+source $::env(BUILD_DIR)/patch_insert/edits.tcl
+set added_registers [lmap entry $eco_added_registers {lindex $entry 0}]
+set start_cells {}
+foreach inst [$block getInsts] {
+  if {![string match eco_* [$inst getName]] && [$inst getName] ni $added_registers} {
+    lappend start_cells $inst
+  }
+}
+set start_places [lmap inst $start_cells {$inst getLocation}]
+set frozen [lmap inst $start_cells {sta::db_to_sta_inst $inst}]
+set_dont_touch $frozen
+puts "patch route: [llength $frozen] start cells held"
+
+# global route of the new nets
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.20
+global_route -start_incremental
+estimate_parasitics -global_routing
+
+# repair of the new logic
+# Slew, capacitance, long wires and setup are repaired on the global routes, and hold on the routed layout
+# by the next stage, where the release 1.1 wires are read as extracted. The start cells are locked from
+# here on, since the repair otherwise nudges a neighbour of a new buffer by a site.
+set locked {}
+foreach inst $start_cells {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+repair_design
+repair_timing -setup -setup_margin 5 -skip_last_gasp -skip_cell_moves
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+set moved 0
+foreach inst $start_cells place $start_places {
+  if {[$inst getLocation] ne $place} {
+    puts "patch route: [$inst getName] [[$inst getMaster] getName] moved from $place to [$inst getLocation]"
+    incr moved
+  }
+}
+puts "patch route: $moved start cells moved"
+if {$moved > 0} {
+  error "$moved start cells moved"
+}
+global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/patch_route/congestion.rpt
+unset_dont_touch $frozen
+
+set report_stage patch_route
+estimate_parasitics -global_routing
+source $flow_dir/report_timing.tcl
+file rename -force $::env(BUILD_DIR)/patch_route/timing.rpt $::env(BUILD_DIR)/patch_route/global_timing.rpt
+report_hold patch_route
+
+# detailed route
+route_in_detail $::env(BUILD_DIR)/patch_route/drc.rpt
+
+set cells_legal 1
+source $flow_dir/check_supply.tcl
+write_stage patch_route
