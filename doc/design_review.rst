@@ -267,6 +267,8 @@ in the last column are recorded in ``runs/``.
      - The final database has fill in the free sites, and a removed start
        cell fails frozen placement.
      - minor
-     - Fill is listed by its pattern with its reason and laid again at the
-       end.
-     - frozen of the ECO sign-off run
+     - Fill is taken out and laid again at the end. The sign-off command's
+       frozen check turned out to count no fill cell as a start cell, and a
+       fill pattern under ``except`` failed as matching no change (run X1),
+       so the table lists none.
+     - frozen of the ECO sign-off runs X1 and S11

@@ -828,8 +828,8 @@ sources in the patched netlist. The ECO configuration
 (``signoff/dme_eco.toml``) keeps the ports, pins and their order, the
 outline, the place of every start cell, the clock tree and the M8 and M9
 grid of the release 1.1 final database. Its frozen table lists the dead
-gates by name, the fill by its pattern (E5) and the added registers, which
-are new clock sinks. Goals on cells added and nets rerouted come from the
+gates by name and the added registers, which are new clock sinks. The fill
+needs no entry, since the frozen check counts no fill cell (E5). Goals on cells added and nets rerouted come from the
 patch's synthesized size, with their reasons in the configuration.
 
 Verification

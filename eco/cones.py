@@ -101,7 +101,7 @@ def main():
     parser.add_argument("--old", required=True, help="synthesized netlist of the frozen release")
     parser.add_argument("--new", required=True, help="synthesized netlist of the patched copy")
     parser.add_argument("--liberty", nargs="+", required=True)
-    parser.add_argument("--def", dest="layout", required=True, help="DEF of the frozen layout")
+    parser.add_argument("--def", dest="layout", required=True, help="DEF of the frozen layout, whose registers the cones read")
     parser.add_argument("--changed", required=True, help="file of changed register patterns")
     parser.add_argument("--units", nargs="+", required=True, help="unit prefixes whose registers are compared")
     parser.add_argument("--output", required=True, help="Tcl file of the edits")
@@ -215,92 +215,16 @@ def main():
             cone.append(name)
         stack.extend(cell["pins"][input_pin] for input_pin in data_pins(cell))
 
-    # shared gates
-    # A cone gate of the same cell as a gate of the frozen netlist, on the same sources pin for pin, computes
-    # the same signal, so its output is taken from that gate in the database and only the other gates are
-    # copied. Sources are matched from the registers, ports and constants up.
-    def source_key(netlist, table, net, keys):
-        if net not in table:
-            return ("port", net)
-        name, pin = table[net]
-        cell = netlist[name]
-        if cell["master"].startswith("TIE"):
-            return ("constant", cell["master"])
-        if cell["master"] in sequential or cell["master"].startswith("fake"):
-            return ("pin", name, pin)
-        match = keys.get(name)
-        if match is None:
-            return None
-        return ("gate", match, pin)
-
-    def gate_keys(netlist, table, names, index):
-        keys = {}
-        for root in names:
-            stack = [(root, False)]
-            while stack:
-                name, expanded = stack.pop()
-                if name in keys:
-                    continue
-                cell = netlist[name]
-                inputs = [cell["pins"][pin] for pin in data_pins(cell)]
-                pending = []
-                for net in inputs:
-                    if net in table:
-                        driver = table[net][0]
-                        driver_cell = netlist[driver]
-                        if not (driver_cell["master"] in sequential or driver_cell["master"].startswith(("fake", "TIE"))):
-                            if driver not in keys:
-                                pending.append(driver)
-                if pending and not expanded:
-                    stack.append((name, True))
-                    stack.extend((driver, False) for driver in pending)
-                    continue
-                sources = tuple(sorted((pin, source_key(netlist, table, cell["pins"][pin], keys)) for pin in data_pins(cell)))
-                key = (cell["master"], sources)
-                if index is None:
-                    keys[name] = name
-                    if name in placed:
-                        old_index.setdefault(key, name)
-                else:
-                    keys[name] = index.get(key) if all(source is not None for _, source in sources) else None
-        return keys
-
-    old_index = {}
-    old_gates = [name for name, cell in old.items()
-                 if not (cell["master"] in sequential or cell["master"].startswith(("fake", "TIE")))]
-    gate_keys(old, old_drivers, old_gates, None)
-    new_keys = gate_keys(new, new_drivers, cone, old_index)
-    shared = {name: match for name, match in new_keys.items() if match is not None}
-    copied = [name for name in cone if name not in shared]
-
-    # Only gates that a copied gate or a register reads are needed.
-    needed = set()
-    stack = []
-    for name in added + changed:
-        stack.extend(new[name]["pins"][pin] for pin in data_pins(new[name]))
-    seen = set()
-    while stack:
-        net = stack.pop()
-        if net in seen or net in boundary:
-            continue
-        seen.add(net)
-        name, pin = new_drivers[net]
-        if name in shared:
-            continue
-        needed.add(name)
-        stack.extend(new[name]["pins"][input_pin] for input_pin in data_pins(new[name]))
-    copied = [name for name in copied if name in needed]
-    taken = sorted({shared[new_drivers[net][0]] for net in seen if net in new_drivers and new_drivers[net][0] in shared})
-    cone_size = len(cone)
-    cone = copied
+    # Every register and memory that a cone reads must stand in the frozen layout under its own name.
+    missing = sorted({value[1] for value in boundary.values() if value[0] == "pin" and value[1] not in placed
+                      and value[1] not in added})
+    if missing:
+        raise SystemExit("error: cone sources missing from the frozen layout: " + " ".join(missing[:20]))
 
     # Tcl edits
     def net_reference(net):
         if net in boundary:
             return list(boundary[net])
-        name, pin = new_drivers[net]
-        if name in shared:
-            return ["pin", shared[name], pin]
         return ["new", net]
 
     with open(arguments.output, "w") as file:
@@ -333,8 +257,6 @@ def main():
                 file.write(f"  {{{{{name}}} {pin} {{{' '.join('{' + part + '}' for part in reference)}}}}}\n")
         file.write("}\n")
 
-    print(f"cones: {cone_size} gates in the fan-in cones, {len(shared)} of them shared with the frozen netlist, "
-          f"{len(taken)} frozen gates tapped")
     print(f"cones: {len(added)} added registers, {len(changed)} changed registers, {len(cone)} gates copied, "
           f"{len(boundary)} boundary nets")
     for kind in ("port", "pin"):

@@ -151,6 +151,7 @@ proc unloaded {net} {
 
 set removed {}
 set queue [lmap net $loose {$net getName}]
+set touched $queue
 while {[llength $queue] > 0} {
   set net [$block findNet [lindex $queue 0]]
   set queue [lrange $queue 1 end]
@@ -175,6 +176,7 @@ while {[llength $queue] > 0} {
       set input [$iterm getNet]
       if {$input ne "NULL" && [$iterm isInputSignal] && ![$input isSpecial]} {
         lappend queue [$input getName]
+        lappend touched [$input getName]
       }
     }
     lappend removed [$inst getName]
@@ -184,6 +186,13 @@ while {[llength $queue] > 0} {
     odb::dbNet_destroy $net
   }
 }
+
+# Nets of release 1.1 that lost a pin keep wires to it, so the route stage lays them again.
+set touched [lmap name [lsort -unique $touched] {expr {[$block findNet $name] eq "NULL" ? [continue] : $name}}]
+set file [open $::env(BUILD_DIR)/patch_insert/touched.txt w]
+puts $file [join $touched \n]
+close $file
+
 set file [open $::env(BUILD_DIR)/patch_insert/removed.txt w]
 puts $file [join [lsort $removed] \n]
 close $file

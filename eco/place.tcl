@@ -34,6 +34,11 @@ for {set pass 0} {$pass < 8 && [dict size $target] < [llength $added]} {incr pas
       if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
         continue
       }
+
+      # Shift pins are joined to the chains later, so the scan_en port does not draw the flop to it.
+      if {[[$iterm getMTerm] getName] in {SE SI}} {
+        continue
+      }
       foreach other [$net getITerms] {
         set neighbour [$other getInst]
         if {$neighbour eq $inst} {

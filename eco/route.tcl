@@ -60,6 +60,40 @@ puts "patch route: $moved start cells moved"
 if {$moved > 0} {
   error "$moved start cells moved"
 }
+# changed nets
+# A net of release 1.1 that gained or lost a pin keeps its old wires, which the router would only extend
+# or leave dangling, so every net of a new cell and every net that the sweep touched is laid again.
+set start_names {}
+foreach inst $start_cells {
+  dict set start_names [$inst getName] 1
+}
+set changed_nets {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_names [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed_nets [$net getName] 1
+    }
+  }
+}
+set file [open $::env(BUILD_DIR)/patch_insert/touched.txt]
+foreach name [split [string trim [read $file]] \n] {
+  dict set changed_nets $name 1
+}
+close $file
+set rewired 0
+foreach name [dict keys $changed_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rewired
+  }
+}
+puts "patch route: [dict size $changed_nets] changed nets, wires of $rewired taken out"
+
 global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/patch_route/congestion.rpt
 unset_dont_touch $frozen
 

@@ -173,6 +173,9 @@ if {$mode eq "func"} {
   set worst [tcl::mathfunc::max {*}[lmap entry $offsets {expr {abs([lindex $entry 0])}}]]
   line [format "port registers of clk_ref %5d  from %6.1f to %6.1f ps of the mean (limit %d, %s)" [llength $offsets] \
     [lindex $offsets 0 0] [lindex $offsets end 0] $port_limit [judge $worst $port_limit]]
+  foreach entry [list [lindex $offsets 0] [lindex $offsets end]] {
+    line [format "  port register %-60s %6.1f ps" [lindex $entry 1] [lindex $entry 0]]
+  }
 }
 
 # clock pin slew

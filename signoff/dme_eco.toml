@@ -24,8 +24,8 @@ plusargs = [
 
 # ECO size
 # The patch synthesizes to 863 gates and 43 registers in the changed registers' cones (906 cells). Repair may
-# add up to one buffer for every two of them (453), and the fill laid again may hold two cells in each gap
-# that a new cell splits (2 x 1,359). Fill counts as added where its site or size changed.
+# add up to one buffer for every two of them (453). The bound also allowed for the fill laid again, two
+# cells in each gap that a new cell splits (2 x 1,359), but the check counts no fill cell.
 [[goal]]
 figure = "cells_added"
 max = 4100

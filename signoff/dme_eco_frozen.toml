@@ -1,16 +1,162 @@
 # written by eco/frozen_table.py from the swept gates and the added registers of the ECO
+# The start is the release 1.1 DEF, since the sign-off command's reader refuses the router's newer
+# database schema. Fill is taken out and laid again around the new cells, but the check does not count
+# fill cells as start cells, so no pattern for them is listed.
 [frozen]
-start = "build/final/dme_top.odb"
+start = "build/final/dme_top.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "V8", "M9"]
 except = [
-  "FILLER*",
   "u_energy.align_restart*",
   "u_msg_in.align_mask*",
   "u_msg_in.align_taken*",
   "u_msg_in.payload_remaining*",
   "u_msg_in.remaining_one*",
   "u_msg_in.remaining_zero*",
+  "_128980_",
+  "_128981_",
+  "_128982_",
+  "_128983_",
+  "_128984_",
+  "_128985_",
+  "_128986_",
+  "_128987_",
+  "_128988_",
+  "_128989_",
+  "_128990_",
+  "_128991_",
+  "_128992_",
+  "_128993_",
+  "_128994_",
+  "_128995_",
+  "_128996_",
+  "_128997_",
+  "_128998_",
+  "_128999_",
+  "_129000_",
+  "_129001_",
+  "_129002_",
+  "_129003_",
+  "_129004_",
+  "_129005_",
+  "_129006_",
+  "_129007_",
+  "_129008_",
+  "_129009_",
+  "_129010_",
+  "_129011_",
+  "_129012_",
+  "_129013_",
+  "_129014_",
+  "_129015_",
+  "_129016_",
+  "_129017_",
+  "_129018_",
+  "_129019_",
+  "_129020_",
+  "_129021_",
+  "_129022_",
+  "_129023_",
+  "_129024_",
+  "_129025_",
+  "_129026_",
+  "_129027_",
+  "_129028_",
+  "_129029_",
+  "_129030_",
+  "_129031_",
+  "_129032_",
+  "_129033_",
+  "_129034_",
+  "_129035_",
+  "_129036_",
+  "_129037_",
+  "_129038_",
+  "_129039_",
+  "_129040_",
+  "_129041_",
+  "_129042_",
+  "_129043_",
+  "_129044_",
+  "_129045_",
+  "_129046_",
+  "_129047_",
+  "_129048_",
+  "_129049_",
+  "_129050_",
+  "_129051_",
+  "_129052_",
+  "_129053_",
+  "_129054_",
+  "_129055_",
+  "_129056_",
+  "_129057_",
+  "_129058_",
+  "_129059_",
+  "_129060_",
+  "_129061_",
+  "_129062_",
+  "_129063_",
+  "_129064_",
+  "_129065_",
+  "_129066_",
+  "_129067_",
+  "_129068_",
+  "_129069_",
+  "_129070_",
+  "_129071_",
+  "_129072_",
+  "_129073_",
+  "_129074_",
+  "_129075_",
+  "_129076_",
+  "_129077_",
+  "_129078_",
+  "_129079_",
+  "_129080_",
+  "_129081_",
+  "_129082_",
+  "_129083_",
+  "_129084_",
+  "_129085_",
+  "_129086_",
+  "_129087_",
+  "_129088_",
+  "_129089_",
+  "_129090_",
+  "_129091_",
+  "_129092_",
+  "_129093_",
+  "_129094_",
+  "_129095_",
+  "_129096_",
+  "_129097_",
+  "_129098_",
+  "_129099_",
+  "_129100_",
+  "_129101_",
+  "_129102_",
+  "_129103_",
+  "_129104_",
+  "_129105_",
+  "_129106_",
+  "_129107_",
+  "_129108_",
+  "_129109_",
+  "_129110_",
+  "_129111_",
+  "_129112_",
+  "_129113_",
+  "_129114_",
+  "_129115_",
+  "_129116_",
+  "_129117_",
+  "_129118_",
+  "_129119_",
+  "_129120_",
+  "_129121_",
+  "_129122_",
+  "_129123_",
   "_139251_",
   "_153194_",
   "_153195_",
@@ -433,4 +579,4 @@ except = [
   "remap10656",
   "remap10663",
 ]
-reason = "The patch sweeps the gates that only the old next state of its changed registers read, so they are removed by name. Fill is taken out and laid again around the new cells, so it is listed by its pattern. The added registers are new sinks of the clk_ref and clk_div2 trees, each on a leaf buffer of its own tree."
+reason = "The patch sweeps the gates that only the old next state of its changed registers read, so they are removed by name. The added registers are new sinks of the clk_ref and clk_div2 trees, each on a leaf buffer of its own tree."
