@@ -222,10 +222,18 @@ def main():
         raise SystemExit("error: cone sources missing from the frozen layout: " + " ".join(missing[:20]))
 
     # Tcl edits
+    # The layout keeps the brackets of a synthesized register's name escaped, as its netlist reader stored
+    # them, so the edits name every instance that way. Ports keep their bus bits.
+    def stored(name):
+        return name.replace("[", "\\[").replace("]", "\\]")
+
     def net_reference(net):
-        if net in boundary:
-            return list(boundary[net])
-        return ["new", net]
+        if net not in boundary:
+            return ["new", net]
+        kind, *rest = boundary[net]
+        if kind == "pin":
+            return ["pin", stored(rest[0]), rest[1]]
+        return [kind] + rest
 
     with open(arguments.output, "w") as file:
         file.write("# written by eco/cones.py from the frozen and the patched synthesized netlists\n")
@@ -235,11 +243,11 @@ def main():
             clock = cell["pins"]["CLK"]
             clock_driver = new_drivers.get(clock, ("", ""))[0]
             reads_port = int(any(kind == "port" for kind, *_ in support(new, new_drivers, name, {})))
-            file.write(f"  {{{{{name}}} {cell['master']} {{{clock_driver}}} {reads_port}}}\n")
+            file.write(f"  {{{{{stored(name)}}} {cell['master']} {{{stored(clock_driver)}}} {reads_port}}}\n")
         file.write("}\n")
         file.write("set eco_changed_registers {\n")
         for name in changed:
-            file.write(f"  {{{name}}}\n")
+            file.write(f"  {{{stored(name)}}}\n")
         file.write("}\n")
         file.write("set eco_cells {\n")
         for name in cone:
@@ -254,7 +262,8 @@ def main():
                 if name in changed and pin != "D":
                     continue
                 reference = net_reference(net)
-                file.write(f"  {{{{{name}}} {pin} {{{' '.join('{' + part + '}' for part in reference)}}}}}\n")
+                written = stored(name) if name in added or name in changed else name
+                file.write(f"  {{{{{written}}} {pin} {{{' '.join('{' + part + '}' for part in reference)}}}}}\n")
         file.write("}\n")
 
     print(f"cones: {len(added)} added registers, {len(changed)} changed registers, {len(cone)} gates copied, "

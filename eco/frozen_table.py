@@ -7,7 +7,7 @@ removed = [line.strip() for line in open(removed_path) if line.strip()]
 added = re.findall(r"^\s*\{\{(\S+)\} \S+ \{\S+\} \d\}$", open(edits_path).read(), re.M)
 if not added:
     raise SystemExit("error: no added registers in " + edits_path)
-units = sorted({re.sub(r"\[\d+\]\$.*$|\$.*$", "*", name) for name in added})
+units = sorted({re.sub(r"\\?\[.*$|\$.*$", "*", name) for name in added})
 
 print("# written by eco/frozen_table.py from the swept gates and the added registers of the ECO")
 print("# The start is the release 1.1 DEF, since the sign-off command's reader refuses the router's newer")

@@ -85,7 +85,7 @@ foreach entry $eco_cells {
 
 # connections
 # A changed register leaves its old data net, which is swept below with the gates that only it read.
-set changed [lmap entry $eco_changed_registers {lindex $entry 0}]
+set changed $eco_changed_registers
 set loose {}
 foreach entry $eco_connections {
   lassign $entry name pin reference

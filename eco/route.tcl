@@ -60,6 +60,8 @@ puts "patch route: $moved start cells moved"
 if {$moved > 0} {
   error "$moved start cells moved"
 }
+unset_dont_touch $frozen
+
 # changed nets
 # A net of release 1.1 that gained or lost a pin keeps its old wires, which the router would only extend
 # or leave dangling, so every net of a new cell and every net that the sweep touched is laid again.
@@ -84,18 +86,27 @@ foreach name [split [string trim [read $file]] \n] {
   dict set changed_nets $name 1
 }
 close $file
+# The global router routes again only the nets whose pins change within its incremental session, so one
+# pin of each changed net is taken off and put back.
 set rewired 0
 foreach name [dict keys $changed_nets] {
   set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+  if {$net eq "NULL"} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr rewired
+  }
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
   }
 }
 puts "patch route: [dict size $changed_nets] changed nets, wires of $rewired taken out"
 
 global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/patch_route/congestion.rpt
-unset_dont_touch $frozen
 
 set report_stage patch_route
 estimate_parasitics -global_routing
