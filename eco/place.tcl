@@ -122,4 +122,13 @@ if {$moved > 0} {
   error "$moved start cells moved"
 }
 
+# The later stages hold these cells of release 1.1 in size and place.
+set file [open $::env(BUILD_DIR)/patch_place/start_cells.txt w]
+foreach inst [$block getInsts] {
+  if {[dict exists $start [$inst getName]]} {
+    puts $file [$inst getName]
+  }
+}
+close $file
+
 write_stage patch_place

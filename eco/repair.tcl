@@ -8,11 +8,12 @@ set block [ord::get_db_block]
 
 # sign-off view of hold
 # As in the release 1.1 repair, hold is timed by the functional mode's own constraints at the fast corner
-# alone, on extracted wires.
+# alone, on extracted wires. The margin is that of release 1.1's worst hold slack and more, and only
+# paths into the new logic can be repaired, since every other net and cell is held.
 set ::clock_tree_built 1
 define_scene fast -liberty $fast_libraries
 read_sdc [file dirname $::env(SDC_FILE)]/dme_func.sdc
-set hold_margin 5
+set hold_margin 10
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics -ext_model_file $rules -for_timing
 set failing [llength [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
@@ -23,13 +24,26 @@ puts "patch repair: $failing hold endpoints are under $hold_margin ps"
 # Only new cells may change, so the release 1.1 cells are held in size and place.
 file mkdir $::env(BUILD_DIR)/patch_repair
 if {$failing > 0} {
-  set start_cells {}
+  set file [open $::env(BUILD_DIR)/patch_place/start_cells.txt]
+  set start_names {}
+  foreach name [split [string trim [read $file]] \n] {
+    dict set start_names $name 1
+  }
+  close $file
+  set start_cells [lmap inst [$block getInsts] {expr {[dict exists $start_names [$inst getName]] &&
+    [$inst getPlacementStatus] eq "PLACED" ? $inst : [continue]}}]
+  set_dont_touch [lmap inst $start_cells {sta::db_to_sta_inst $inst}]
+  set open_nets {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      lappend start_cells $inst
+    if {![dict exists $start_names [$inst getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          dict set open_nets [[$iterm getNet] getName] 1
+        }
+      }
     }
   }
-  set_dont_touch [lmap inst $start_cells {sta::db_to_sta_inst $inst}]
+  set_dont_touch [lmap net [$block getNets] {expr {[$net isSpecial] || [dict exists $open_nets [$net getName]] ? [continue] : [sta::db_to_sta_net $net]}}]
   global_route -start_incremental
   repair_timing -hold -hold_margin $hold_margin -hold_missed_only
   foreach inst $start_cells {

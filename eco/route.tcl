@@ -11,18 +11,46 @@ set block [ord::get_db_block]
 
 # start cells
 # The release 1.1 cells keep their size and place, so repair may only size and buffer the new cells.
-source $::env(BUILD_DIR)/patch_insert/edits.tcl
-set added_registers [lmap entry $eco_added_registers {lindex $entry 0}]
-set start_cells {}
-foreach inst [$block getInsts] {
-  if {![string match eco_* [$inst getName]] && [$inst getName] ni $added_registers} {
-    lappend start_cells $inst
-  }
+set file [open $::env(BUILD_DIR)/patch_place/start_cells.txt]
+set start_names {}
+foreach name [split [string trim [read $file]] \n] {
+  dict set start_names $name 1
 }
+close $file
+set start_cells [lmap inst [$block getInsts] {expr {[dict exists $start_names [$inst getName]] ? $inst : [continue]}}]
 set start_places [lmap inst $start_cells {$inst getLocation}]
 set frozen [lmap inst $start_cells {sta::db_to_sta_inst $inst}]
 set_dont_touch $frozen
 puts "patch route: [llength $frozen] start cells held"
+
+# Nets that no new cell touches are held too, so that repair changes no path of release 1.1.
+proc new_cell_nets {} {
+  set nets {}
+  foreach inst [$::block getInsts] {
+    if {[dict exists $::start_names [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] 1
+      }
+    }
+  }
+  return $nets
+}
+set open_nets [new_cell_nets]
+set held_nets [lmap net [$block getNets] {expr {[$net isSpecial] || [dict exists $open_nets [$net getName]] ? [continue] : [sta::db_to_sta_net $net]}}]
+set_dont_touch $held_nets
+puts "patch route: [llength $held_nets] start nets held"
+
+# tighter port budget for the new logic
+# The decode of an align sits between the message ports and port_valid, where release 1.1 had one gate.
+# Repair sees those inputs 80 ps later than the constraints say, so that the new port paths keep the
+# margin of the release 1.1 paths. The constraints of sign-off are not changed.
+source $::env(SDC_DIR)/sdc.tcl
+set outside [at_mean_arrival clk_ref]
+set_input_delay {*}$outside -max [expr {0.50 * 904.2 + 80}] [get_ports {msg_in_valid msg_in_data*}]
 
 # global route of the new nets
 set_global_routing_layer_adjustment M2 0.45
@@ -61,26 +89,12 @@ if {$moved > 0} {
   error "$moved start cells moved"
 }
 unset_dont_touch $frozen
+unset_dont_touch $held_nets
 
 # changed nets
 # A net of release 1.1 that gained or lost a pin keeps its old wires, which the router would only extend
 # or leave dangling, so every net of a new cell and every net that the sweep touched is laid again.
-set start_names {}
-foreach inst $start_cells {
-  dict set start_names [$inst getName] 1
-}
-set changed_nets {}
-foreach inst [$block getInsts] {
-  if {[dict exists $start_names [$inst getName]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed_nets [$net getName] 1
-    }
-  }
-}
+set changed_nets [new_cell_nets]
 set file [open $::env(BUILD_DIR)/patch_insert/touched.txt]
 foreach name [split [string trim [read $file]] \n] {
   dict set changed_nets $name 1
