@@ -234,9 +234,9 @@ in the last column are recorded in ``runs/``.
        port, ahead of queued packets. The specification gives the restart
        edge from the acceptance edge and says the align needs
        ``msg_in_ready`` high.
-     - align bench runs ``test=behind``: aligns behind a running sweep and
+     - align bench run ``test=queued``: aligns behind a running sweep and
        behind a report stalled by ``msg_out_ready``, checked against their
-       own acceptance edges
+       own acceptance edges, and the queued packets carried out after them
    * - E2
      - New flops hung on ``clk_div2`` leaves and chains regardless of their
        domain: a ``clk_ref`` request flop on a ``clk_div2`` leaf captures
@@ -261,8 +261,8 @@ in the last column are recorded in ``runs/``.
      - minor
      - The request lasts one ``clk_div2`` cycle, and the specification
        states which sample starts the window.
-     - align bench run ``test=consecutive``: four consecutive samples of one
-       subband around the restart edge, in each phase
+     - align bench run ``test=phases``: one subband in every cycle around the
+       restart edge, an align in each ``clk_div4`` phase of acceptance
    * - E5
      - The final database has fill in the free sites, and a removed start
        cell fails frozen placement.

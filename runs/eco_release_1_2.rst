@@ -10,7 +10,7 @@ place the new cells among locked start cells, hang the new flops on leaf
 buffers of their own trees and in their chains, route, repair and fill.
 Every stage takes about a minute, and the whole ECO about five.
 
-Runs X1 to X3 were sign-off runs of the ECO configuration on the way to the
+Runs X1 to X4 were sign-off runs of the ECO configuration on the way to the
 release run, each on a build of the ECO stages as they then stood, with the
 source checks and the coverage and mutants left out.
 
@@ -47,6 +47,27 @@ seen the nets change. Power and IR drop stopped because the new registers'
 names were stored without the escaped brackets that the release 1.1
 registers carry, so the parasitics named instances that the netlist spelled
 otherwise. The edits now name every instance as the layout stores it.
+
+X3 and X4: the port decode
+--------------------------
+
+With every changed net laid again, the parasitics were complete (X3) and
+equivalence, frozen, slack and power passed: 1,080 cells added, 565
+removed, none resized or moved, 2,199 nets rerouted and 142.46 mW of
+workload power. The two worst setup paths were new, from ``msg_in_data[31]``
+through the align decode to ``align_taken`` (+47.4 ps) and ``port_valid``,
+against +78.6 ps for the worst path of release 1.1. Hold was +4.4 ps at the
+shift input of ``align_taken``, under release 1.1's +6.8 ps.
+
+The decode of the opcode and the header flag sits between the message port
+and two registers, where release 1.1 had one gate before ``port_valid``. The
+same registers also take ``msg_in_valid`` through one gate, and that short
+branch needs hold padding against the port's minimum input delay of 0. The
+repair's padding landed on the common end of both branches and took setup
+from the long one. For X4 the route stage's repair saw the message inputs
+80 ps later than the constraints say, so that it aimed the new port paths at
+release 1.1's margin, and both repairs could change only nets that a new
+cell touches, so no path of release 1.1 moved. Hold repair aimed at 10 ps.
 
 .. list-table::
    :header-rows: 1

@@ -219,6 +219,46 @@ the placed standard cells without taps and macros.
      - 0 (258 rules)
      - 38,509
      - 114,291
+   * - X1, first ECO of release 1.2
+     - ``eco_release_1_2.rst``
+     - sign-off without source checks, stopped
+     - -31.4 (func)
+     - -31.4
+     - not read
+     - 0
+     - 0 (router)
+     - 38,509
+     - 114,957
+   * - X2, whole cones
+     - ``eco_release_1_2.rst``
+     - sign-off without source checks, 23 passed
+     - +49.5 (func), 134 nets open
+     - 0
+     - +4.7 (func and shift, FF)
+     - 0
+     - 0 (258 rules)
+     - 38,509
+     - 114,806
+   * - X3, every changed net laid again
+     - ``eco_release_1_2.rst``
+     - parasitics, slack, power, equivalence, frozen
+     - +47.4 (func)
+     - 0
+     - +4.4 (func and shift, FF)
+     - 0
+     - 0 (router)
+     - 38,509
+     - 114,806
+   * - X4, release 1.1 nets held, port aim 80 ps
+     - ``eco_release_1_2.rst``
+     - parasitics, slack, equivalence, frozen, clocks
+     - +60.8 (func)
+     - 0
+     - +6.8 (func and shift, FF)
+     - 0
+     - 0 (router)
+     - 38,509
+     - 114,812
 
 The lane count at first synthesis is in ``lane_count.rst``.
 ``signoff.csv`` holds the figures of runs S8 and S9, which are equal,

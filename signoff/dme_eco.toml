@@ -36,3 +36,14 @@ max = 4100
 [[goal]]
 figure = "nets_rerouted"
 max = 3000
+
+# align packet
+# The third bench sends align packets from the interface specification alone and checks each restart
+# edge from the ports: in each clk_div4 phase, masks, pairs, neighbours in the queue and the RSSI
+# windows, the first edge after reset, behind a sweep and a stalled report, and through the workload.
+[[extra_bench]]
+top = "dme_align_tb"
+files = ["tb/models/fakeregfile_128x64.v", "tb/models/fakeram7_256x32.v", "tb/models/synchronizer_flop.sv",
+         "build/patch_source/model/dme_model.sv", "build/patch_source/tests/align/dme_align_tb.sv"]
+plusargs = ["+test=phases", "+test=masks", "+test=pairs", "+test=neighbours", "+test=first_edge",
+            "+test=queued", "+test=workload"]
