@@ -32,7 +32,8 @@ if {$failing > 0} {
   close $file
   set start_cells [lmap inst [$block getInsts] {expr {[dict exists $start_names [$inst getName]] &&
     [$inst getPlacementStatus] eq "PLACED" ? $inst : [continue]}}]
-  set_dont_touch [lmap inst $start_cells {sta::db_to_sta_inst $inst}]
+  set held_cells [lmap inst $start_cells {sta::db_to_sta_inst $inst}]
+  set_dont_touch $held_cells
   set open_nets {}
   foreach inst [$block getInsts] {
     if {![dict exists $start_names [$inst getName]]} {
@@ -43,7 +44,8 @@ if {$failing > 0} {
       }
     }
   }
-  set_dont_touch [lmap net [$block getNets] {expr {[$net isSpecial] || [dict exists $open_nets [$net getName]] ? [continue] : [sta::db_to_sta_net $net]}}]
+  set held_nets [lmap net [$block getNets] {expr {[$net isSpecial] || [dict exists $open_nets [$net getName]] ? [continue] : [sta::db_to_sta_net $net]}}]
+  set_dont_touch $held_nets
   global_route -start_incremental
   repair_timing -hold -hold_margin $hold_margin -hold_missed_only
   foreach inst $start_cells {
@@ -55,6 +57,10 @@ if {$failing > 0} {
   }
   check_placement -verbose
   global_route -end_incremental
+
+  # The database keeps dont_touch, which later scripts would meet, so it is cleared before writing.
+  unset_dont_touch $held_cells
+  unset_dont_touch $held_nets
   route_in_detail $::env(BUILD_DIR)/patch_repair/drc.rpt
   set cells_legal 1
   source $flow_dir/check_supply.tcl
