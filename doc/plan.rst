@@ -842,6 +842,8 @@ saturates the pool with a sweep of 32 cells over the whole buffer of every
 carrier and prints ``FIGURE taps_per_lane_cycle``, which must be at least
 15.8. A second bench (``tests/reference``) rewrites a cell's reference word
 while jobs run on that cell and checks that each job used the whole old or
-the whole new word (P1). The sign-off command runs the bench on the RTL and
+the whole new word (P1). A third bench, which the release 1.2 patch adds
+(``tests/align``), sends align packets and checks each restart edge from the
+ports, and runs in the ECO configuration. The sign-off command runs the bench on the RTL and
 on the netlists, coverage and mutants, and judges equivalence, crossings,
 timing in both modes at SS and FF, the layout, the grid and the decks.

@@ -62,12 +62,22 @@ shift input of ``align_taken``, under release 1.1's +6.8 ps.
 The decode of the opcode and the header flag sits between the message port
 and two registers, where release 1.1 had one gate before ``port_valid``. The
 same registers also take ``msg_in_valid`` through one gate, and that short
-branch needs hold padding against the port's minimum input delay of 0. The
-repair's padding landed on the common end of both branches and took setup
-from the long one. For X4 the route stage's repair saw the message inputs
+branch needs hold padding against the port's minimum input delay of 0. In
+the route stage's log the repair took back setup moves that cost hold slack
+on ``align_taken``. For X4 the route stage's repair saw the message inputs
 80 ps later than the constraints say, so that it aimed the new port paths at
 release 1.1's margin, and both repairs could change only nets that a new
 cell touches, so no path of release 1.1 moved. Hold repair aimed at 10 ps.
+
+X4 gave +60.8 ps on the same port path, still the worst, and +6.8 ps of
+hold, which is release 1.1's own worst path. The aim of 80 ps was not
+reached: the repair ended 33.2 ps short of it on global routes, after its
+hold step on the same register. No path of release 1.1
+changed. A sign-off run of the ECO configuration's source checks on the
+patched copy passed: bench, coverage (99.4% of lines) and mutants (96.7% of
+all, 90.0% of control), whose three survivors are those of release 1.1
+(``mutants.rst``). One mutant fell in the changed code, the align decode
+inverted, and the release 1.1 bench caught it.
 
 .. list-table::
    :header-rows: 1
@@ -90,3 +100,19 @@ cell touches, so no path of release 1.1 moved. Hold repair aimed at 10 ps.
    * - power and IR drop
      - not reached
      - parasitics unreadable
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - X3
+     - X4
+   * - setup at SS, ``func``
+     - +47.4 ps, ``align_taken``
+     - +60.8 ps, ``align_taken``
+   * - hold at FF
+     - +4.4 ps, shift input of ``align_taken``
+     - +6.8 ps, release 1.1 path
+   * - cells added, removed, nets rerouted
+     - 1,080, 565, 2,199
+     - 1,086, 565, 2,208
