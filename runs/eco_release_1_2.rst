@@ -35,7 +35,9 @@ Its place had been worked out with its ``SE`` pin, still on the ``scan_en``
 port net, which drew it to the south edge, 190 um from the port registers.
 Places now count data pins only, and a new flop takes ``SE`` from its chain
 neighbour. The frozen check could not read the release 1.1 database, whose
-schema is newer than its reader's, and starts from the DEF.
+schema is newer than its reader's, and starts from the DEF. A frozen run
+from the DEF beside X1 failed only on its ``FILLER*`` entry, which matched
+no change: the check counts no fill cell, so the table lists none (E5).
 
 X2: open nets again, escaped names
 ----------------------------------

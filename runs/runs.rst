@@ -236,7 +236,7 @@ the placed standard cells without taps and macros.
      - 0
      - +4.7 (func and shift, FF)
      - 0
-     - 0 (258 rules)
+     - 0
      - 38,509
      - 114,806
    * - X3, every changed net laid again
@@ -259,10 +259,42 @@ the placed standard cells without taps and macros.
      - 0 (router)
      - 38,509
      - 114,812
+   * - S11, ``make signoff`` of ``d8432da``
+     - ``release_1_2.rst``
+     - SIGNOFF PASS for both; hold-buffer report failed
+     - +60.8 (func)
+     - 0
+     - +6.8 (func and shift, FF)
+     - 0
+     - 0
+     - 38,509
+     - 114,812
+   * - S12, ``make signoff`` of release 1.2
+     - ``release_1_2.rst``
+     - S12_STAGE
+     - +60.8 (func)
+     - 0
+     - +6.8 (func and shift, FF)
+     - 0
+     - 0
+     - 38,509
+     - 114,812
+   * - S13, ``--release`` run of release 1.2
+     - ``release_1_2.rst``
+     - S13_STAGE
+     - +60.8 (func)
+     - 0
+     - +6.8 (func and shift, FF)
+     - 0
+     - 0
+     - 38,509
+     - 114,812
 
 The lane count at first synthesis is in ``lane_count.rst``.
-``signoff.csv`` holds the figures of runs S8 and S9, which are equal,
-written by the sign-off command's ``--record``.
+``signoff.csv`` holds the figures of runs S8 and S9, which are equal, and
+those of the ECO configuration from run S11, written by the sign-off
+command's ``--record``. ``routed_1_2.png`` and ``units_1_2.png`` are the
+pictures of the release 1.2 layout, which S11 and S12 built byte for byte.
 ``placed.png`` is the layout picture of run P2, written by
 ``make place record-picture``, ``routed.png`` that of run S8, reduced
 from ``make route-picture``, and ``units.png`` the final layout of S8

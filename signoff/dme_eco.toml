@@ -23,7 +23,8 @@ plusargs = [
 ]
 
 # ECO size
-# The patch synthesizes to 863 gates and 43 registers in the changed registers' cones (906 cells). Repair may
+# Both bounds were set before the first ECO run, when the patch's cones held 863 gates and 43 registers (906
+# cells) because they reused gates of release 1.1. They now copy 1,028 gates (1,071 cells). Repair may
 # add up to one buffer for every two of them (453). The bound also allowed for the fill laid again, two
 # cells in each gap that a new cell splits (2 x 1,359), but the check counts no fill cell.
 [[goal]]
