@@ -271,7 +271,7 @@ the placed standard cells without taps and macros.
      - 114,812
    * - S12, ``make signoff`` of release 1.2
      - ``release_1_2.rst``
-     - S12_STAGE
+     - SIGNOFF PASS for both, every script passed
      - +60.8 (func)
      - 0
      - +6.8 (func and shift, FF)
@@ -281,7 +281,7 @@ the placed standard cells without taps and macros.
      - 114,812
    * - S13, ``--release`` run of release 1.2
      - ``release_1_2.rst``
-     - S13_STAGE
+     - SIGNOFF PASS, release bars
      - +60.8 (func)
      - 0
      - +6.8 (func and shift, FF)
