@@ -464,6 +464,16 @@ package dme_model;
       end
     endfunction
 
+    // align: the energy-detect windows in the mask restart, dropping their samples without a decision
+    function void align_windows(logic [15:0] mask);
+      for (int s = 0; s < SUBBAND_COUNT; s++) begin
+        if (mask[s]) begin
+          ed_energy[s] = 0;
+          ed_samples[s] = 0;
+        end
+      end
+    endfunction
+
     function void subband_sample(int s, shortint sample_i, shortint sample_q,
                                  output bit window_end, output bit decision);
       longint unsigned power;
@@ -904,6 +914,8 @@ package dme_model;
             return make_report(int'(word[15:8]), int'(word[1:0]));
           end
         end
+        // An align acts at the port, through align_windows at its restart sample, and is not counted.
+        8'h08: ;
         default: unknown_packets = saturate_add(unknown_packets, 1, COUNTER_LIMIT);
       endcase
       return null;

@@ -9,6 +9,7 @@ module dme_energy (
   input  logic [1:0][4:0]   pair_tag,
   input  logic [15:0][15:0] rssi_window,
   input  logic [15:0][31:0] ed_threshold,
+  input  logic [15:0]       align_mask,
   output logic [15:0]       ed_flag,
   output logic [15:0][47:0] rssi_sum,
   output logic [15:0][15:0] rssi_count,
@@ -32,6 +33,7 @@ module dme_energy (
   logic [SUBBANDS-1:0][15:0] window_copy;
   logic [SUBBANDS-1:0]       window_changed;
   logic [SUBBANDS-1:0]       restart_pending;
+  logic [SUBBANDS-1:0]       align_restart;
 
   logic [SUBBANDS-1:0][47:0] rssi_accumulator;
   logic [SUBBANDS-1:0][15:0] rssi_position;
@@ -120,6 +122,15 @@ module dme_energy (
     end
   end
 
+  // align requests from the inbound port
+  always_ff @(posedge clk_div2) begin
+    if (rst_div2) begin
+      align_restart <= '0;
+    end else begin
+      align_restart <= align_mask;
+    end
+  end
+
   // Lane 0 takes slot 0 and also slot 1 when both carry one subband, in order. Lane 1 takes
   // slot 1 otherwise, so the two lanes never meet on one subband.
   assign lane_active[0] = sum_valid[0];
@@ -202,7 +213,11 @@ module dme_energy (
         ed_position[s] <= '0;
       end else begin
         restart_pending[s] <= window_changed[s] | (restart_pending[s] & ~hit_0 & ~hit_1);
-        if (hit_0) begin
+        // An align drops the window in progress, and with it any sample that reaches the lane in the
+        // same cycle. Position 0 reads the sum as empty, so the accumulator needs no clear.
+        if (align_restart[s]) begin
+          ed_position[s] <= '0;
+        end else if (hit_0) begin
           ed_position[s] <= next_ed_position[0];
         end else if (hit_1) begin
           ed_position[s] <= next_ed_position[1];

@@ -31,6 +31,7 @@ package dme_pkg;
   localparam logic [7:0] OPCODE_CLEAR = 8'h04;
   localparam logic [7:0] OPCODE_SWEEP = 8'h05;
   localparam logic [7:0] OPCODE_REPORT = 8'h06;
+  localparam logic [7:0] OPCODE_ALIGN = 8'h08;
 
   // report kinds
   localparam logic [7:0] REPORT_RSRP = 8'd0;

@@ -63,6 +63,7 @@ module dme_top #(
   logic [3:0][3:0]   candidate_count;
   logic [15:0][15:0] rssi_window;
   logic [15:0][31:0] ed_threshold;
+  logic [15:0]       align_mask;
 
   // reference writes
   logic        ref_write_valid;
@@ -194,6 +195,7 @@ module dme_top #(
     .pair_tag     (pair_tag),
     .rssi_window  (rssi_window),
     .ed_threshold (ed_threshold),
+    .align_mask   (align_mask),
     .ed_flag      (ed_flag),
     .rssi_sum     (rssi_sum),
     .rssi_count   (rssi_count),
@@ -340,13 +342,15 @@ module dme_top #(
   dme_msg_in u_msg_in (
     .clk_ref      (clock_ref),
     .rst_ref      (reset_ref),
+    .div2_last    (div2_last),
     .div4_last    (div4_last),
     .msg_in_valid (msg_in_valid),
     .msg_in_data  (msg_in_data),
     .msg_in_ready (msg_in_ready),
     .pop          (pop),
     .word_valid   (word_valid),
-    .word_data    (word_data)
+    .word_data    (word_data),
+    .align_mask   (align_mask)
   );
 
   dme_parser u_parser (
