@@ -91,7 +91,7 @@ $(FINAL)_units.png: $(STAMP_DIR)/unit_picture
 	convert $(FINAL)_units_layout.png mvg:$(FINAL)_units_legend.mvg -append +repage -depth 8 $@
 
 # clock and crossing reports
-# LAYOUT_STAGE names the layout that the reports read, the release 1.1 final layout unless the ECO's is given.
+# LAYOUT_STAGE names the layout that the reports read, the final layout unless another stage is given.
 # Each mode and corner is timed in a session of its own, as sign-off does.
 clock-report: $(REPORT_LAYOUT).odb
 	status=0; \
@@ -138,25 +138,22 @@ hold-buffers: $(REPORT_LAYOUT).odb
 finish-reports: clock-report crossing-report
 
 # sign-off from a clean checkout
-# Release 1.1 is built to GDS, then the ECO of release 1.2 on its final database. The sign-off command
-# runs on both configurations, and the layout scripts on the ECO layout, whose views are handed off.
-# Every check and script runs, and the target fails at the end if any of them failed. The runs write
-# their figures to runs/signoff.csv, which is committed with the run's record.
+# The layout is built to GDS with its pictures, the sign-off command runs, then the layout scripts on the final
+# layout, whose views are handed off. Every check and script runs, and the target fails at the end if any
+# of them failed. The run writes its figures to runs/signoff.csv, which is committed with the run's record.
+# The functional ECO stages of tools/patch.mk are not part of it.
 SIGNOFF_FLAGS ?= --record -j 8
-ECO_REPORTS = LAYOUT_STAGE=patch_final CROSSING_NAMED='u_energy.align_restart*'
 signoff:
-	$(MAKE) clean clean-finish clean-handoff clean-patch
+	$(MAKE) clean clean-finish clean-handoff
 	$(MAKE) gds route-picture unit-picture
-	$(MAKE) patch-gds patch-picture patch-unit-picture
 	status=0; \
 	signoff run signoff/dme.toml $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/dme_eco.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) clock-report $(ECO_REPORTS) || status=1; \
-	$(MAKE) crossing-report $(ECO_REPORTS) || status=1; \
-	$(MAKE) handoff $(ECO_REPORTS) || status=1; \
-	$(MAKE) hold-buffers $(ECO_REPORTS) || status=1; \
-	$(MAKE) vt-share $(ECO_REPORTS) || status=1; \
-	$(MAKE) scan-check xcheck CHECK_NETLIST=$(BUILD)/patch_final/$(DESIGN_TOP).v || status=1; \
+	$(MAKE) clock-report || status=1; \
+	$(MAKE) crossing-report CROSSING_NAMED='u_energy.align_restart*' || status=1; \
+	$(MAKE) handoff || status=1; \
+	$(MAKE) hold-buffers || status=1; \
+	$(MAKE) vt-share || status=1; \
+	$(MAKE) scan-check xcheck CHECK_NETLIST=$(FINAL).v || status=1; \
 	$(MAKE) reference-check reference-check-bad || status=1; \
 	exit $$status
 

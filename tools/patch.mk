@@ -1,8 +1,12 @@
-# functional ECO of release 1.2
-# The patch in eco/ is applied to a copy of the sources, which is synthesized, and its changed registers'
-# cones are copied into the release 1.1 final database. Each stage writes a database of its own under
-# build/patch_STAGE.
-PATCH = eco/release_1_2.patch
+# functional ECO
+# A patch in eco/ is applied to a copy of the sources, which is synthesized, and its changed registers'
+# cones are copied into the final database. Each stage writes a database of its own under build/patch_STAGE.
+# Release 1.2 last ran these stages. Name the next patch, its changed registers and the units that they
+# lie in on make's command line, for example PATCH=eco/NAME.patch PATCH_CHANGED=eco/NAME_registers.txt
+# PATCH_UNITS="u_msg_in. u_energy.".
+PATCH ?=
+PATCH_CHANGED ?=
+PATCH_UNITS ?=
 PATCH_SOURCE = $(BUILD)/patch_source
 PATCH_SOURCE_DIRS = rtl model tb tests
 PATCH_RTL_FILES = $(addprefix $(abspath $(PATCH_SOURCE))/,$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
@@ -10,8 +14,8 @@ PATCH_FINAL = $(BUILD)/patch_final/$(DESIGN_TOP)
 PATCH_STAGES = insert place clock route repair final
 PATCH_SYNTH_EFFORT = high
 
-.PHONY: patch-source patch-synth $(addprefix patch-,$(PATCH_STAGES)) patch-gds patch-picture patch-unit-picture \
-  patch-record-pictures clean-patch
+.PHONY: patch-check patch-source patch-synth $(addprefix patch-,$(PATCH_STAGES)) patch-gds patch-picture patch-unit-picture \
+  clean-patch
 
 patch-source: $(PATCH_SOURCE)/design.json
 patch-synth: $(BUILD)/patch_synth/$(DESIGN_TOP).v
@@ -20,7 +24,11 @@ patch-gds: $(PATCH_FINAL).gds
 
 # patched copy
 # The copy's design file names its sources from the project's root, so that sign-off reads them there.
-$(STAMP_DIR)/patch_source: $(PATCH) design.json $(shell find $(PATCH_SOURCE_DIRS) -type f) FORCE
+patch-check:
+	@test -n "$(PATCH)" -a -f "$(PATCH)" -a -n "$(PATCH_CHANGED)" -a -n "$(PATCH_UNITS)" \
+	  || (echo "error: give PATCH, PATCH_CHANGED and PATCH_UNITS for a functional ECO"; exit 1)
+
+$(STAMP_DIR)/patch_source: $(PATCH) design.json $(shell find $(PATCH_SOURCE_DIRS) -type f) FORCE | patch-check
 	$(call stamp,PATCH_SOURCE_DIRS)
 
 $(PATCH_SOURCE)/design.json: $(STAMP_DIR)/patch_source
@@ -40,13 +48,13 @@ endif
 
 # cones into the frozen database
 $(STAMP_DIR)/patch_insert: $(FINAL).odb $(FINAL).def $(SYNTH_DIR)/$(DESIGN_TOP).v $(BUILD)/patch_synth/$(DESIGN_TOP).v \
-  eco/cones.py eco/changed_registers.txt eco/insert.tcl flow/setup.tcl FORCE
+  eco/cones.py $(PATCH_CHANGED) eco/insert.tcl flow/setup.tcl FORCE
 	$(call stamp,lay_out LIB_FILES SCAN_FLOP_MAP)
 
 $(BUILD)/patch_insert/$(DESIGN_TOP).odb: $(STAMP_DIR)/patch_insert
 	mkdir -p $(@D)
 	python3 eco/cones.py --old $(SYNTH_DIR)/$(DESIGN_TOP).v --new $(BUILD)/patch_synth/$(DESIGN_TOP).v \
-	  --def $(FINAL).def --liberty $(LIB_FILES) --changed eco/changed_registers.txt --units u_msg_in. u_energy. \
+	  --def $(FINAL).def --liberty $(LIB_FILES) --changed $(PATCH_CHANGED) --units $(PATCH_UNITS) \
 	  --output $(@D)/edits.tcl > $(@D)/cones.log 2>&1 || (tail -5 $(@D)/cones.log; exit 1)
 	cat $(@D)/cones.log
 	$(call lay_out,$(THREADS)) eco/insert.tcl > $(@D)/insert.log 2>&1 || (tail -30 $(@D)/insert.log; exit 1)
@@ -104,11 +112,6 @@ patch-unit-picture: $(PATCH_FINAL).odb
 	  || (tail -20 $(BUILD)/patch_final/unit_picture.log; exit 1)
 	convert $(PATCH_FINAL)_units_layout.png mvg:$(PATCH_FINAL)_units_legend.mvg -append +repage -depth 8 \
 	  $(PATCH_FINAL)_units.png
-
-# The committed pictures are those of the release 1.2 layout.
-patch-record-pictures: patch-picture patch-unit-picture
-	convert $(PATCH_FINAL).png -resize 480x480 -colors 64 runs/routed_1_2.png
-	convert $(PATCH_FINAL)_units.png -colors 64 runs/units_1_2.png
 
 clean-patch:
 	rm -rf $(PATCH_SOURCE) $(BUILD)/patch_synth $(addprefix $(BUILD)/patch_,$(PATCH_STAGES))
