@@ -1135,7 +1135,7 @@ module dme_align_tb;
       window_before_restart[s].delete();
       window_treated[s].delete();
       window_design[s].delete();
-      foreach (stretch_tag[k]) begin
+      for (int k = 0; k < stretch_tag.size(); k++) begin
         if (stretch_tag[k] == s) begin
           subband_slots[s].push_back(k);
         end
@@ -1184,7 +1184,7 @@ module dme_align_tb;
   endfunction
 
   function automatic int window_of(int s, int slot);
-    foreach (window_last[s][w]) begin
+    for (int w = 0; w < window_last[s].size(); w++) begin
       if ((window_first[s][w] < 0 || window_first[s][w] <= slot) && slot <= window_last[s][w]) begin
         return w;
       end
@@ -1218,7 +1218,7 @@ module dme_align_tb;
   function automatic void design_levels();
     for (int s = 0; s < SUBBAND_COUNT; s++) begin
       // a window ending just before a restart is decided, and the new one is cut exactly between huge samples
-      foreach (window_before_restart[s][w]) begin
+      for (int w = 0; w < window_before_restart[s].size(); w++) begin
         if (window_before_restart[s][w] && !window_treated[s][w]) begin
           stretch_level[window_last[s][w]] = HUGE;
           window_treated[s][w] = 1'b1;
@@ -1237,7 +1237,7 @@ module dme_align_tb;
       end
 
       // the first new window holds big samples at its two ends
-      foreach (window_kind[s][w]) begin
+      for (int w = 0; w < window_kind[s].size(); w++) begin
         if (window_kind[s][w] == WINDOW_COMPLETE && window_by_align[s][w] && !window_treated[s][w]) begin
           stretch_level[window_first[s][w]] = BIG;
           stretch_level[window_last[s][w]] = BIG;
@@ -1247,7 +1247,7 @@ module dme_align_tb;
       end
 
       // a dropped window holds a huge sample, which a decision would show
-      foreach (window_kind[s][w]) begin
+      for (int w = 0; w < window_kind[s].size(); w++) begin
         if (window_kind[s][w] == WINDOW_DROPPED && subband_slots[s].size() > 0) begin
           int slot;
           slot = (window_first[s][w] >= 0) ? window_first[s][w] : subband_slots[s][0];
@@ -1258,14 +1258,14 @@ module dme_align_tb;
       end
 
       // subbands outside a mask keep their window across its restart
-      foreach (stretch_boundary[a]) begin
+      for (int a = 0; a < stretch_boundary.size(); a++) begin
         if (!stretch_mask[a][s]) begin
           pair_across(s, stretch_boundary[a]);
         end
       end
 
       // a register write between two samples leaves the window whole
-      foreach (stretch_pause[p]) begin
+      for (int p = 0; p < stretch_pause.size(); p++) begin
         if (stretch_pause_subband[p] == s) begin
           pair_across(s, stretch_pause[p]);
         end
@@ -1274,7 +1274,7 @@ module dme_align_tb;
   endfunction
 
   function automatic void generate_samples();
-    foreach (stretch_tag[k]) begin
+    for (int k = 0; k < stretch_tag.size(); k++) begin
       case (stretch_level[k])
         BIG: begin
           stretch_i.push_back(16'(BIG_AMPLITUDE));
@@ -1297,11 +1297,11 @@ module dme_align_tb;
     for (int s = 0; s < SUBBAND_COUNT; s++) begin
       bit flag;
       flag = fresh ? 1'b0 : model.ed_flag[s];
-      foreach (window_kind[s][w]) begin
+      for (int w = 0; w < window_kind[s].size(); w++) begin
         longint unsigned energy;
         bit decision;
         energy = (window_first[s][w] < 0 && !fresh) ? model.ed_energy[s] : 0;
-        foreach (subband_slots[s][n]) begin
+        for (int n = 0; n < subband_slots[s].size(); n++) begin
           int k;
           k = subband_slots[s][n];
           if ((window_first[s][w] < 0 || k >= window_first[s][w]) && k <= window_last[s][w]) begin
@@ -1338,7 +1338,7 @@ module dme_align_tb;
     if (stretch_first < cycle + 2) begin
       fail($sformatf("stretch planned for cycle %0d at cycle %0d", stretch_first, cycle));
     end
-    foreach (stretch_tag[k]) begin
+    for (int k = 0; k < stretch_tag.size(); k++) begin
       if (stretch_tag[k] >= 0) begin
         sample_t s;
         s.valid = 1'b1;
@@ -1352,7 +1352,7 @@ module dme_align_tb;
 
   // through the queue, for a stretch that starts in reset
   function automatic void queue_stretch();
-    foreach (stretch_tag[k]) begin
+    for (int k = 0; k < stretch_tag.size(); k++) begin
       sample_t s;
       s.valid = stretch_tag[k] >= 0;
       s.tag = 5'((stretch_tag[k] >= 0) ? stretch_tag[k] : 0);
@@ -1523,7 +1523,7 @@ module dme_align_tb;
     plan_align(moved, 16'(1) << s);
     plan_levels(1'b0);
     found = 1'b0;
-    foreach (window_before_restart[s][w]) begin
+    for (int w = 0; w < window_before_restart[s].size(); w++) begin
       found |= window_before_restart[s][w];
     end
     if (found != ends_at_c8) begin
@@ -1717,7 +1717,7 @@ module dme_align_tb;
     note($sformatf("clears done by edge %0d, the first new window of subband 9 ends at edge %0d",
                    edge_number(mark_expectation[status_mark].header_cycle),
                    edge_number(stretch_first + window_last[9][1])));
-    foreach (end_edge[k]) begin
+    for (int k = 0; k < end_edge.size(); k++) begin
       if (end_edge[k] >= quiet_from && end_edge[k] <= quiet_to) begin
         fail($sformatf("plan: subband %0d decided at edge %0d, while a clear ran", end_subband[k],
                        edge_number(end_edge[k])));
@@ -1757,7 +1757,7 @@ module dme_align_tb;
         words.push_back(THRESHOLD);
       end
     end
-    foreach (words[k]) begin
+    for (int k = 0; k < words.size(); k++) begin
       send(words[k]);
     end
     mark = next_mark++;
