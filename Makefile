@@ -137,3 +137,4 @@ include tools/finish.mk
 include tools/handoff.mk
 include tools/reference.mk
 include tools/patch.mk
+include tools/align.mk
