@@ -41,12 +41,14 @@ SCAN_SETTINGS = $(LAYOUT_SETTINGS) THREADS SCAN_FLOP_MAP ASYNC_FLOP_PATTERN SCAN
   SCAN_ENABLE_PORT
 GLOBAL_SETTINGS = $(LAYOUT_SETTINGS) PLACE_THREADS DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
   PLACE_DENSITY SCAN_CHAINS SCAN_FLOP_PATTERN ASYNC_FLOP_PATTERN SCAN_IN_PORT SCAN_OUT_PORT SCAN_MODE_PORT \
-  SCAN_OUT_GATE_CELL SCAN_OUT_GATE_PINS SYNCHRONIZER_FIRST_STAGE
+  SCAN_OUT_GATE_CELL SCAN_OUT_GATE_PINS SYNCHRONIZER_FIRST_STAGE MACRO_PLACE_HALO SPARE_PITCH SPARE_GATES \
+  SPARE_FLOP_CELL SPARE_CLOCKS SCAN_ENABLE_PORT TIE_LOW_CELL TIE_HIGH_CELL
 PLACE_SETTINGS = $(LAYOUT_SETTINGS) PLACE_THREADS DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
   TIE_LOW_CELL TIE_HIGH_CELL
 PICTURE_SETTINGS = draw DESIGN_TOP LEF_FILES
 
 .PHONY: synth floorplan scan global place ci-flow equivalence early record-picture record-units select-path vt-share clean \
+  compatibility \
   FORCE
 
 synth: $(SYNTH_DIR)/$(DESIGN_TOP).v
@@ -82,7 +84,7 @@ $(BUILD)/scan/$(DESIGN_TOP).odb: $(STAMP_DIR)/scan
 	mkdir -p $(@D)
 	$(call lay_out,$(THREADS)) flow/scan_swap.tcl > $(@D)/scan.log 2>&1 || (tail -30 $(@D)/scan.log; exit 1)
 
-$(STAMP_DIR)/global: $(BUILD)/scan/$(DESIGN_TOP).odb $(STAGE_INPUTS) flow/global_place.tcl flow/scan_stitch.tcl \
+$(STAMP_DIR)/global: $(BUILD)/scan/$(DESIGN_TOP).odb $(STAGE_INPUTS) flow/global_place.tcl flow/spares.tcl flow/scan_stitch.tcl \
   flow/check_constraints.tcl flow/check_supply.tcl FORCE
 	$(call stamp,$(GLOBAL_SETTINGS))
 
@@ -138,3 +140,25 @@ include tools/handoff.mk
 include tools/reference.mk
 include tools/patch.mk
 include tools/align.mk
+include tools/spares.mk
+
+# compatibility with release 1.2
+# The release 1.2 final DEF is built from its release commit in a folder of its own, as make signoff built it
+# there. The sign-off command's frozen check then compares ports, pins, pin order and outline with the final
+# layout, and the floorplan check the macro places.
+RELEASE_1_2 = 9613375
+RELEASE_1_2_DIR = $(BUILD)/release_1_2
+
+$(RELEASE_1_2_DIR)/dme_top.def:
+	rm -rf $(RELEASE_1_2_DIR)
+	mkdir -p $(RELEASE_1_2_DIR)/source
+	git archive $(RELEASE_1_2) | tar -x -C $(RELEASE_1_2_DIR)/source
+	$(MAKE) -C $(RELEASE_1_2_DIR)/source patch-final BUILD=$(abspath $(RELEASE_1_2_DIR))/build \
+	  > $(RELEASE_1_2_DIR)/build.log 2>&1 || (tail -20 $(RELEASE_1_2_DIR)/build.log; exit 1)
+	cp $(RELEASE_1_2_DIR)/build/patch_final/$(DESIGN_TOP).def $@
+
+# Macros keep their floorplan places to the end, so the placed DEF stands for the final one there.
+compatibility: $(RELEASE_1_2_DIR)/dme_top.def $(FINAL).def
+	signoff run signoff/dme_compatibility.toml --only frozen
+	python3 scripts/check_floorplan.py $(BUILD)/place/$(DESIGN_TOP).def --netlist $(SYNTH_DIR)/$(DESIGN_TOP).v --settings flow/config.mk \
+	  --macros-of $(RELEASE_1_2_DIR)/dme_top.def

@@ -72,5 +72,14 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 export PLACE_DENSITY = 0.62
+
+# spare cells
+# A cluster holds what a small metal-only fix needs: NANDs, NORs and inverters, AND-OR gates that serve as
+# 2:1 selects, an XOR, a buffer that crosses a unit, and a scan flop of each functional clock.
+export SPARE_PITCH = 20
+export SPARE_GATES = NAND2x1_ASAP7_75t_L 4 NOR2x1_ASAP7_75t_L 2 INVx1_ASAP7_75t_L 4 AO22x1_ASAP7_75t_L 2 \
+                     XOR2x1_ASAP7_75t_L 1 BUFx4f_ASAP7_75t_L 1
+export SPARE_FLOP_CELL = SDFHx1_ASAP7_75t_L
+export SPARE_CLOCKS = clk_ref clk_div2 clk_div4
 export PLACE_THREADS = 8
 export THREADS = 4

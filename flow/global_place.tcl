@@ -6,6 +6,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # global placement
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
+source $flow_dir/spares.tcl
 source $flow_dir/scan_stitch.tcl
 source $flow_dir/check_constraints.tcl
 source $flow_dir/check_supply.tcl

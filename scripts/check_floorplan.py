@@ -20,6 +20,10 @@ PIN_SIDES = [
     ("east", ["ed_flag*"]),
     ("south", ["scan_*"]),
 ]
+SPARE_CLUSTERS = 90
+SPARE_CLUSTER_RANGE = (80, 100)
+SPARE_SHARE_PCT = 1.5
+SPARE_SHARE_RANGE_PCT = (1.2, 1.8)
 
 # DEF orientations under their OpenROAD names
 ORIENTATIONS = {"R0": "N", "R180": "S", "MX": "FS", "MY": "FN", "R90": "W", "R270": "E", "MXR90": "FW", "MYR90": "FE"}
@@ -27,6 +31,9 @@ ORIENTATIONS = {"R0": "N", "R180": "S", "MX": "FS", "MY": "FN", "R90": "W", "R27
 FLOP = re.compile(r"^(S?DFF|SDF)\w*_ASAP7_")
 SCAN_FLOP = re.compile(r"^SDF\w*_ASAP7_")
 BUFFER = re.compile(r"^(BUF|INV|HB|CKINV|CKBUF)\w*_ASAP7_")
+INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_")
+SPARE = re.compile(r"^(spare_x\d+_y\d+)_(.+)$")
+PHYSICAL_ONLY = {"WELLTAP", "SPACER", "ENDCAP"}
 
 
 class Failure(Exception):
@@ -74,9 +81,10 @@ def read_lef(paths):
                 continue
             if words[0] == "MACRO":
                 name = words[1]
-                masters[name] = {"class": "", "size": (0.0, 0.0), "pins": {}}
+                masters[name] = {"class": "", "subclass": "", "size": (0.0, 0.0), "pins": {}}
             elif name and words[0] == "CLASS" and not masters[name]["class"]:
                 masters[name]["class"] = words[1]
+                masters[name]["subclass"] = words[2] if len(words) > 2 and words[2] != ";" else ""
             elif name and words[0] == "SIZE":
                 masters[name]["size"] = (float(words[1]), float(words[3]))
             elif name and words[0] == "PIN":
@@ -159,6 +167,39 @@ def read_def(path):
         supply_layers[unescape(words[1])] = layers
     return {"die": die, "rows": rows, "components": components, "pins": pins, "nets": nets,
             "routed_layers": routed_layers, "supply_layers": supply_layers}
+
+
+def read_components(path):
+    """Masters, places and orientations of a DEF's components, without its nets."""
+    text = Path(path).read_text()
+    units = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
+    components = {}
+    for words in statements(text, "COMPONENTS"):
+        if words[0] != "-":
+            continue
+        entry = {"master": words[2], "place": None, "orient": None}
+        for index, word in enumerate(words):
+            if word in ("PLACED", "FIXED", "COVER"):
+                entry["place"] = (float(words[index + 2]) / units, float(words[index + 3]) / units)
+                entry["orient"] = words[index + 5]
+        components[unescape(words[1])] = entry
+    return components
+
+
+def check_macro_places(report, design, masters, path):
+    """Every macro at the place and in the orientation that it has in another layout."""
+    other = read_components(path)
+    ours = {name: entry for name, entry in design["components"].items()
+            if masters.get(entry["master"], {}).get("class") == "BLOCK"}
+    theirs = {name: entry for name, entry in other.items()
+              if masters.get(entry["master"], {}).get("class") == "BLOCK"}
+    moved = sorted(name for name in ours.keys() & theirs.keys()
+                   if ours[name]["master"] != theirs[name]["master"] or ours[name]["orient"] != theirs[name]["orient"]
+                   or any(abs(a - b) > 0.0005 for a, b in zip(ours[name]["place"], theirs[name]["place"])))
+    unmatched = sorted(ours.keys() ^ theirs.keys())
+    report.check("macro_places", ours and not moved and not unmatched,
+                 f"{len(ours)} macros against {len(theirs)} of {path}; {len(moved)} moved or turned {moved[:3]}; "
+                 f"{len(unmatched)} in one layout only {unmatched[:3]}")
 
 
 def read_netlist_cells(path):
@@ -330,18 +371,15 @@ def check_macros(report, design, masters, settings):
                  f"{len(macros)} macros; {len(wrong)} turned wrongly {wrong[:3]}; {len(unmatched)} match no rule {unmatched[:3]}")
 
 
-def check_scan(report, design, masters, settings):
+def connectivity(design, masters):
+    """Drivers and loads of each net, and the net on each pin."""
     components = design["components"]
-    flops = {name for name, entry in components.items() if FLOP.match(entry["master"])}
-    plain = sorted(name for name in flops if not SCAN_FLOP.match(components[name]["master"])
-                   and not components[name]["master"].startswith("DFFASR"))
-    report.check("scan_flops", flops and not plain, f"{len(flops)} flops; {len(plain)} are not scan flops {plain[:3]}")
-
-    # connectivity
     drivers = {}
     loads = {}
+    net_of = {}
     for net, connections in design["nets"].items():
         for instance, pin in connections:
+            net_of[(instance, pin)] = net
             if instance == "PIN":
                 direction = design["pins"].get(pin, {}).get("direction")
                 (loads if direction == "OUTPUT" else drivers).setdefault(net, []).append(("PIN", pin))
@@ -349,10 +387,17 @@ def check_scan(report, design, masters, settings):
             master = masters.get(components.get(instance, {}).get("master", ""), {})
             direction = master.get("pins", {}).get(pin, "INPUT")
             (drivers if direction == "OUTPUT" else loads).setdefault(net, []).append((instance, pin))
-    net_of = {}
-    for net, connections in design["nets"].items():
-        for instance, pin in connections:
-            net_of[(instance, pin)] = net
+    return drivers, loads, net_of
+
+
+def check_scan(report, design, masters, settings):
+    components = design["components"]
+    flops = {name for name, entry in components.items() if FLOP.match(entry["master"])}
+    plain = sorted(name for name in flops if not SCAN_FLOP.match(components[name]["master"])
+                   and not components[name]["master"].startswith("DFFASR"))
+    report.check("scan_flops", flops and not plain, f"{len(flops)} flops; {len(plain)} are not scan flops {plain[:3]}")
+
+    drivers, loads, net_of = connectivity(design, masters)
 
     def outputs(instance):
         master = masters[components[instance]["master"]]
@@ -406,6 +451,121 @@ def check_scan(report, design, masters, settings):
     report.check("chained_flops", not off, f"{len(flops) - len(off)} of {len(flops)} flops on a chain; off {off[:3]}")
 
 
+def check_spares(report, design, masters, settings):
+    needed = ["SPARE_GATES", "SPARE_CLOCKS", "SPARE_FLOP_CELL", "TIE_LOW_CELL", "TIE_HIGH_CELL", "SCAN_ENABLE_PORT"]
+    absent = [name for name in needed if not settings.get(name)]
+    words = settings.get("SPARE_GATES", "").split()
+    if absent or len(words) % 2 or not all(count.isdigit() for count in words[1::2]):
+        report.check("spare_settings", False, f"the flow's settings give no spare cells: missing {absent}, SPARE_GATES '{' '.join(words)}'")
+        return
+    wanted = {cell: int(count) for cell, count in zip(words[0::2], words[1::2])}
+    clocks = settings["SPARE_CLOCKS"].split()
+    low_cell, high_cell = settings["TIE_LOW_CELL"], settings["TIE_HIGH_CELL"]
+    # Spare flops keep no dont_touch, so that the tree builder can hang them on a leaf, and repair may
+    # resize them. Any drive strength of the flop cell counts.
+    flop_cell = re.sub(r"x[0-9p]+(_ASAP7.*)$", r"x*\1", settings["SPARE_FLOP_CELL"])
+    components = design["components"]
+    drivers, _, net_of = connectivity(design, masters)
+
+    # clusters by name
+    clusters = {}
+    for name, entry in sorted(components.items()):
+        match = SPARE.match(name)
+        if match:
+            clusters.setdefault(match.group(1), []).append((name, match.group(2), entry["master"]))
+    low, high = SPARE_CLUSTER_RANGE
+    report.check("spare_clusters", low <= len(clusters) <= high,
+                 f"{len(clusters)} clusters (plan about {SPARE_CLUSTERS}, {low} to {high})")
+
+    # mix of each cluster
+    short = []
+    roles = {}
+    for prefix, members in clusters.items():
+        gates = {}
+        clocked = {}
+        ties = {low_cell: 0, high_cell: 0}
+        for name, rest, master in members:
+            if rest.startswith("flop_") and fnmatch.fnmatchcase(master, flop_cell):
+                clock = rest[len("flop_"):]
+                clocked[clock] = clocked.get(clock, 0) + 1
+                roles[name] = "flop"
+            elif master in ties:
+                ties[master] += 1
+                roles[name] = "tie"
+            else:
+                gates[master] = gates.get(master, 0) + 1
+                roles[name] = "gate"
+        wrong = [f"{gates.get(cell, 0)} of {count} {cell}" for cell, count in wanted.items() if gates.get(cell, 0) != count]
+        wrong += [f"{count} {cell} beyond the mix" for cell, count in gates.items() if cell not in wanted]
+        wrong += [f"{clocked.get(clock, 0)} of 1 {clock} flop" for clock in clocks if clocked.get(clock, 0) != 1]
+        wrong += [f"a {clock} flop beyond the mix" for clock in clocked if clock not in clocks]
+        wrong += [f"{count} of 1 {cell}" for cell, count in ties.items() if count != 1]
+        if wrong:
+            short.append(f"{prefix}: {', '.join(wrong)}")
+    mix = ", ".join(f"{count} {cell}" for cell, count in wanted.items())
+    report.check("spare_mix", bool(clusters) and not short,
+                 f"each cluster holds {mix}, a {flop_cell} of each of {', '.join(clocks)}, {low_cell} and {high_cell}; "
+                 f"{len(short)} clusters differ {short[:3]}")
+
+    # gate inputs and flop data on the low tie
+    loose = []
+    for prefix, members in clusters.items():
+        tie_nets = {net_of.get((name, pin)) for name, rest, master in members if master == low_cell
+                    for pin, direction in masters.get(master, {}).get("pins", {}).items() if direction == "OUTPUT"}
+        tie_nets.discard(None)
+        for name, rest, master in members:
+            if roles[name] == "gate":
+                pins = [pin for pin, direction in masters.get(master, {}).get("pins", {}).items() if direction == "INPUT"]
+            elif roles[name] == "flop":
+                pins = ["D"]
+            else:
+                continue
+            if not pins:
+                loose.append(f"{name} of {master} has no input in the LEF")
+            loose += [f"{name}/{pin}" for pin in pins if net_of.get((name, pin)) not in tie_nets]
+    report.check("spare_ties", bool(clusters) and not loose,
+                 f"every spare gate input and flop D on its cluster's {low_cell} net; {len(loose)} pins elsewhere {loose[:3]}")
+
+    # scan enable
+    # Repair gives scan enable a buffer tree, so each flop's SE is followed back through buffers and
+    # inverters to the port.
+    def source(net):
+        inversion = 0
+        seen = set()
+        while net is not None and net not in seen:
+            seen.add(net)
+            found = drivers.get(net, [])
+            if len(found) != 1:
+                return f"net {net} with {len(found)} drivers"
+            instance, pin = found[0]
+            if instance == "PIN":
+                return f"port {pin}" + (" inverted" if inversion else "")
+            master = components[instance]["master"]
+            inputs = [pin for pin, direction in masters.get(master, {}).get("pins", {}).items() if direction == "INPUT"]
+            if not BUFFER.match(master) or len(inputs) != 1:
+                return f"{instance} of {master}"
+            inversion ^= bool(INVERTER.match(master))
+            net = net_of.get((instance, inputs[0]))
+        return "no driver"
+
+    port = settings["SCAN_ENABLE_PORT"]
+    flops = [name for name, role in sorted(roles.items()) if role == "flop"]
+    off = [f"{name} from {where}" for name in flops if (where := source(net_of.get((name, "SE")))) != f"port {port}"]
+    report.check("spare_scan_enable", bool(flops) and not off, f"{len(flops) - len(off)} of {len(flops)} spare flops take SE from {port}; "
+                 f"off {off[:3]}")
+
+    # share of the placed cells
+    placed = sum(1 for entry in components.values() if entry["place"] is not None
+                 and masters.get(entry["master"], {}).get("class") == "CORE"
+                 and masters[entry["master"]]["subclass"] not in PHYSICAL_ONLY)
+    spares = sum(len(members) for members in clusters.values())
+    share = 100 * spares / placed if placed else 0.0
+    low, high = SPARE_SHARE_RANGE_PCT
+    report.check("spare_share", low <= share <= high,
+                 f"{spares} spare cells are {share:.2f}% of {placed} placed cells, taps left out "
+                 f"(plan about {SPARE_SHARE_PCT}%, {low} to {high})")
+
+
 def check_layers(report, design, settings):
     top = settings.get("MAX_ROUTING_LAYER")
     report.check("routing_setting", top == SIGNAL_LAYERS[-1], f"MAX_ROUTING_LAYER is {top} (plan {SIGNAL_LAYERS[-1]})")
@@ -423,6 +583,7 @@ def parse(words):
     parser.add_argument("--netlist", required=True, help="synthesized netlist, for the starting utilization")
     parser.add_argument("--settings", nargs="+", required=True, help="the flow's settings (make include or Tcl)")
     parser.add_argument("--lef", nargs="+", help="technology, cell and macro LEF files; default the settings' LEF_FILES")
+    parser.add_argument("--macros-of", help="a layout whose macro places and orientations must be kept")
     return parser.parse_args(words)
 
 
@@ -446,7 +607,12 @@ def main():
         check_pins(report, design)
         check_macros(report, design, masters, settings)
         check_scan(report, design, masters, settings)
+        check_spares(report, design, masters, settings)
         check_layers(report, design, settings)
+        if arguments.macros_of:
+            if not Path(arguments.macros_of).is_file():
+                raise Failure(f"{arguments.macros_of} is missing")
+            check_macro_places(report, design, masters, arguments.macros_of)
     except Failure as failure:
         print(f"FLOORPLAN FAIL: {failure}")
         return 1

@@ -47,13 +47,24 @@ if {![llength $hold_buffers]} {
 }
 
 # parasitics
-# Nets without wires, such as tie outputs, are the only drivers that the extraction may leave out.
+# Nets without wires, such as tie outputs, and the open outputs of spare cells are the only drivers that
+# the extraction may leave out.
+set spare_outputs 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        incr spare_outputs
+      }
+    }
+  }
+}
 read_spef $parasitics
 with_output_to_variable annotation {report_parasitic_annotation}
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
   fail "no annotation summary"
 }
-if {$unannotated > 1000} {
+if {$unannotated > 1000 + $spare_outputs} {
   fail "$unannotated drivers have no parasitics"
 }
 

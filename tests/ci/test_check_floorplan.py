@@ -57,10 +57,64 @@ def turn_macro(text, design, masters):
     return spoiled if count else None
 
 
+def shift_macro(text, design, masters):
+    """Move one macro by one site in x, as a layout that it must match would have it."""
+    macro = next(name for name, entry in sorted(design["components"].items())
+                 if masters[entry["master"]]["class"] == "BLOCK")
+    pattern = rf"(^\s*- {escaped(macro)} \S+ .*?\+ (?:PLACED|FIXED) \( )(\S+)( \S+ \) )"
+    spoiled, count = re.subn(pattern, lambda match: f"{match.group(1)}{int(match.group(2)) + 54}{match.group(3)}",
+                             text, count=1, flags=re.S | re.M)
+    return spoiled if count else None
+
+
 def cut_chain(text, design):
     """Disconnect the scan input of one scan flop."""
     flop = next(name for name, entry in sorted(design["components"].items()) if check_floorplan.SCAN_FLOP.match(entry["master"]))
     spoiled, count = re.subn(rf"\( {escaped(flop)} SI \)", "", text, count=1)
+    return spoiled if count else None
+
+
+def net_statement(text, net):
+    """The span of one net's statement in the NETS section."""
+    nets = re.search(r"^\s*NETS\s+\d+\s*;", text, re.M)
+    match = re.compile(rf"^\s*- {escaped(net)}\s.*?;\n", re.S | re.M).search(text, nets.end()) if nets else None
+    return match.span() if match else None
+
+
+def drop_flop(text, design, clock):
+    """Take one cluster's spare flop of a clock out, and join the chain around it."""
+    flops = [name for name in sorted(design["components"]) if re.fullmatch(rf"spare_x\d+_y\d+_flop_{clock}", name)]
+    if not flops:
+        return None
+    flop = flops[len(flops) // 2]
+    net_of = {(instance, pin): net for net, connections in design["nets"].items() for instance, pin in connections}
+    before, after = net_of.get((flop, "SI")), net_of.get((flop, "QN"))
+    master = design["components"][flop]["master"]
+    text, count = re.subn(rf"^\s*- {escaped(flop)} {re.escape(master)} .*?;\n", "", text, count=1, flags=re.S | re.M)
+    if not count or before is None or after is None:
+        return None
+    text = re.sub(rf"\( {escaped(flop)} \w+ \)\s*", "", text)
+
+    # The loads of the flop's output move to the net of its shift input.
+    span = net_statement(text, after)
+    if span is None:
+        return None
+    moved = " ".join(re.findall(r"\( \S+ \S+ \)", text[span[0]:span[1]]))
+    text = text[:span[0]] + text[span[1]:]
+    span = net_statement(text, before)
+    if span is None:
+        return None
+    statement = text[span[0]:span[1]]
+    joined = re.sub(r"(\)\s*)(\+|;)", lambda match: f"{match.group(1)}{moved} {match.group(2)}", statement, count=1)
+    return text[:span[0]] + joined + text[span[1]:]
+
+
+def untie_gate(text, design):
+    """Take one input of a spare gate off its cluster's low tie."""
+    gate = next((name for name in sorted(design["components"]) if re.fullmatch(r"spare_x\d+_y\d+_nand2x1_\d+", name)), None)
+    if gate is None:
+        return None
+    spoiled, count = re.subn(rf"\( {escaped(gate)} A \)\s*", "", text, count=1)
     return spoiled if count else None
 
 
@@ -86,6 +140,8 @@ def main():
         ("cell in a keep-out", "halos", cell_into_keepout(text, design, masters, settings)),
         ("macro mirrored", "orientation", turn_macro(text, design, masters)),
         ("scan chain cut", "chained_flops", cut_chain(text, design)),
+        ("spare cluster without its clk_div4 flop", "spare_mix", drop_flop(text, design, "clk_div4")),
+        ("spare gate input off its tie", "spare_ties", untie_gate(text, design)),
     ]
     failed = 0
     with tempfile.TemporaryDirectory() as folder:
@@ -102,6 +158,24 @@ def main():
             if not caught:
                 print(output)
                 failed += 1
+
+        # A layout whose macros must be kept: the same DEF passes, one with a macro moved does not.
+        code, output = run(def_file, [*options, "--macros-of", str(def_file)])
+        kept = code == 0 and "pass macro_places:" in output
+        print(f"{'pass' if kept else 'FAIL'} macros of the same layout: {'kept' if kept else 'not kept'}")
+        failed += 0 if kept else 1
+        spoiled = shift_macro(text, design, masters)
+        if spoiled is None:
+            print("FAIL macro moved in the layout to keep: the DEF could not be spoiled this way")
+            failed += 1
+        else:
+            reference = Path(folder) / "reference.def"
+            reference.write_text(spoiled)
+            code, output = run(def_file, [*options, "--macros-of", str(reference)])
+            caught = code != 0 and "FAIL macro_places:" in output and "Traceback" not in output
+            print(f"{'pass' if caught else 'FAIL'} macro moved in the layout to keep: "
+                  f"{'caught by macro_places' if caught else 'not caught'}")
+            failed += 0 if caught else 1
     print("TEST PASS" if not failed else "TEST FAIL")
     return 1 if failed else 0
 

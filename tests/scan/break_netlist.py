@@ -39,12 +39,15 @@ def declare(text, net):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--fault", required=True, choices=["cut", "clock", "reset"])
+    parser.add_argument("--fault", required=True, choices=["cut", "clock", "reset", "spare-clock"])
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--high", nargs="+", default=[], help="ports held high in shift")
     parser.add_argument("--clock-port", default="clk_ref", help="a clock that is stopped in shift")
     parser.add_argument("--output-port", default="msg_in_ready", help="a port driven by a flop with a reset")
+    parser.add_argument("--spare-flops", default=r"spare_x\d+_y\d+_flop_(\w+)",
+                        help="names of spare flops, with their clock as the first group")
+    parser.add_argument("--spare-tree", default="clk_ref", help="the tree that a spare flop of another clock is moved to")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
 
@@ -83,6 +86,23 @@ def main():
         clock = design.cell(flop).clock
         text = reconnect(text, netlist, flop, clock, arguments.clock_port)
         print(f"clock {clock} of {flop.name} moved to {arguments.clock_port}")
+    elif arguments.fault == "spare-clock":
+        # A spare flop of another clock takes the clock net of its cluster's flop on the chosen tree.
+        pattern = re.compile(arguments.spare_flops)
+        by_name = {instance.name: instance for instance in flops}
+        spares = [pattern.fullmatch(name) for name in sorted(by_name)]
+        spares = [match for match in spares if match is not None and match.group(1) != arguments.spare_tree]
+        if not spares:
+            sys.exit(f"no spare flop of a clock other than {arguments.spare_tree}")
+        match = spares[len(spares) // 2]
+        victim = by_name[match.group(0)]
+        donor = by_name.get(match.string[:match.start(1)] + arguments.spare_tree + match.string[match.end(1):])
+        if donor is None:
+            sys.exit(f"{victim.name} has no neighbour on {arguments.spare_tree}")
+        clock = design.cell(victim).clock
+        net = design.net(donor, design.cell(donor).clock)
+        text = reconnect(text, netlist, victim, clock, reference(netlist, net))
+        print(f"clock {clock} of spare flop {victim.name} moved to {net}, the clock of {donor.name}")
     else:
         # Walk back from the port through buffers and inverters to the flop that drives it.
         net = arguments.output_port

@@ -1,5 +1,6 @@
 import argparse
 import collections
+import re
 import sys
 
 from netlist import Netlist, base_name, evaluate, read_liberty
@@ -10,6 +11,7 @@ class Design:
         self.netlist = netlist
         self.cells = cells
         self.sinks = collections.defaultdict(list)
+        self.drivers = {}
         self.values = {}
         for instance in netlist.instances:
             cell = self.cell(instance)
@@ -18,6 +20,10 @@ class Design:
             for pin in cell.inputs:
                 for net in instance.pins.get(pin, []):
                     self.sinks[net].append((instance, pin))
+            for pin in cell.outputs:
+                net = self.net(instance, pin)
+                if net is not None:
+                    self.drivers[net] = instance
         for net, value in constants.items():
             self.values[net] = value
         self.propagate()
@@ -92,6 +98,29 @@ class Design:
             inversion ^= 1
         return pin, inversion, output
 
+    def clock_root(self, instance, roots, gate_clock_pin):
+        """The root gate that a flop's clock pin reaches, back through buffers, inverters and the clock
+        gates below the roots, or None and where the trace stopped."""
+        net = self.net(instance, self.cell(instance).clock)
+        seen = set()
+        while net is not None and net not in seen:
+            seen.add(net)
+            driver = self.drivers.get(net)
+            if driver is None and net in self.netlist.port_bits:
+                return None, f"the port {net}"
+            if driver is None:
+                return None, f"net {net}, which no cell drives"
+            if driver.name in roots:
+                return driver.name, None
+            cell = self.cell(driver)
+            if cell.latch and gate_clock_pin in cell.inputs:
+                net = self.net(driver, gate_clock_pin)
+            elif self.is_logic(driver) and len(cell.inputs) == 1:
+                net = self.net(driver, cell.inputs[0])
+            else:
+                return None, f"{driver.name} of {driver.cell}"
+        return None, "an open clock pin" if net is None else f"a loop at {net}"
+
     def successors(self, net, shift_pins, scan_outputs):
         """The flops and scan outputs that a net reaches in shift, through logic that passes it."""
         found = []
@@ -130,12 +159,25 @@ def main():
     parser.add_argument("--high", nargs="+", default=[], help="ports held high in shift")
     parser.add_argument("--lengths", required=True, help="chain lengths and inversions for the bench")
     parser.add_argument("--listing", required=True, help="every chain's flops in shift order")
+    parser.add_argument("--clock-roots", nargs="+", required=True, metavar="CLOCK=GATE",
+                        help="the root clock gate of each clock tree")
+    parser.add_argument("--gate-clock-pin", default="CLK", help="the clock input of a clock gate")
+    parser.add_argument("--spare-flops", default=r"spare_x\d+_y\d+_flop_(\w+)",
+                        help="names of spare flops, with their clock as the first group")
     arguments = parser.parse_args()
 
     netlist = Netlist(arguments.netlist)
     cells = read_liberty(arguments.liberty)
     design = Design(netlist, cells, {port: 1 for port in arguments.high})
     errors = []
+    roots = {}
+    for entry in arguments.clock_roots:
+        clock, _, gate = entry.partition("=")
+        if not clock or not gate:
+            parser.error(f"clock root {entry} is not CLOCK=GATE")
+        roots[gate] = clock
+    names = {instance.name for instance in netlist.instances}
+    errors += [f"no root gate {gate} of {clock} in the netlist" for gate, clock in roots.items() if gate not in names]
 
     # flops and their shift inputs
     flops = [instance for instance in netlist.instances
@@ -156,6 +198,15 @@ def main():
     for port in scan_outputs:
         if port not in netlist.port_bits:
             errors.append(f"no port {port}")
+
+    # clock tree of every flop
+    tree = {}
+    for flop in flops:
+        root, stop = design.clock_root(flop, roots, arguments.gate_clock_pin)
+        if root is None:
+            errors.append(f"the clock of {flop.name} reaches no root gate, it stops at {stop}")
+        else:
+            tree[flop.name] = roots[root]
 
     # trace every chain
     chained = {}
@@ -205,15 +256,50 @@ def main():
     if loose:
         errors.append(f"{len(loose)} flops on no chain, such as " + ", ".join(loose[:5]))
 
+    # one tree a chain
+    chain_trees = []
+    for index, members in listing:
+        counts = collections.Counter(tree.get(name, "no tree") for name in members)
+        chain_trees.append("/".join(sorted(counts)) or "-")
+        if len(counts) > 1:
+            mix = ", ".join(f"{count} on {clock}" for clock, count in sorted(counts.items()))
+            errors.append(f"chain {index} mixes clock trees: {mix}")
+
+    # spare flops
+    # A spare flop must reach the root gate of the clock in its name and sit on a chain of that tree.
+    spare_pattern = re.compile(arguments.spare_flops)
+    spares = {}
+    unchained = []
+    for flop in flops:
+        match = spare_pattern.fullmatch(flop.name)
+        if match is None:
+            continue
+        clock = match.group(1)
+        spares.setdefault(clock, [])
+        if clock not in roots.values():
+            errors.append(f"spare flop {flop.name} is named for {clock}, which has no root gate")
+        elif flop.name in tree and tree[flop.name] != clock:
+            errors.append(f"spare flop {flop.name} is named for {clock} but reaches the root gate of {tree[flop.name]}")
+        if flop.name not in chained:
+            unchained.append(flop.name)
+        else:
+            spares[clock].append(flop.name)
+    if unchained:
+        errors.append(f"{len(unchained)} spare flops on no chain, such as " + ", ".join(unchained[:5]))
+
     # report
     print(f"netlist: {arguments.netlist}")
-    print(f"{'chain':>5} {'flops':>6} {'inverting':>9}  {'first flop'}")
-    for (index, length, inversion, complete), (_, members) in zip(results, listing):
+    print(f"{'chain':>5} {'flops':>6} {'inverting':>9}  {'tree':<9} {'first flop'}")
+    for (index, length, inversion, complete), (_, members), clock in zip(results, listing, chain_trees):
         first = members[0] if members else "-"
         state = "" if complete else "  incomplete"
-        print(f"{index:>5} {length:>6} {'yes' if inversion else 'no':>9}  {first}{state}")
+        print(f"{index:>5} {length:>6} {'yes' if inversion else 'no':>9}  {clock:<9} {first}{state}")
     lengths = [length for index, length, inversion, complete in results]
     print(f"flops: {len(flops)}, on chains: {len(chained)}, chain lengths {min(lengths)} to {max(lengths)}")
+    counts = collections.Counter(tree.values())
+    print("flops by clock tree: " + ", ".join(f"{clock} {counts[clock]}" for clock in roots.values()))
+    print(f"spare flops in chains: {sum(len(members) for members in spares.values())}, "
+          + ", ".join(f"{clock} {len(spares.get(clock, []))}" for clock in roots.values()))
 
     with open(arguments.lengths, "w") as handle:
         for index, length, inversion, complete in results:
