@@ -14,9 +14,11 @@ CELL_MODEL_DIR = $(PLATFORM_DIR)/verilog/stdcell
 CELL_MODELS = $(SCAN_CHECK_DIR)/cells.v
 MACRO_MODELS = $(abspath $(wildcard tb/models/*.v))
 SHIFT_HIGH = scan_mode $(SCAN_ENABLE_PORT)
+CLOCK_ROOTS = clk_ref=u_clock_reset.u_gate_ref.u_cell clk_div2=u_clock_reset.u_gate_div2.u_cell \
+  clk_div4=u_clock_reset.u_gate_div4.u_cell
 CHAIN_OPTIONS = --liberty $(LIB_FILES) --high $(SHIFT_HIGH)
 trace_chains = python3 tests/scan/chains.py --chains $(SCAN_CHAINS) --scan-in $(SCAN_IN_PORT) \
-  --scan-out $(SCAN_OUT_PORT) $(CHAIN_OPTIONS)
+  --scan-out $(SCAN_OUT_PORT) --clock-roots $(CLOCK_ROOTS) $(CHAIN_OPTIONS)
 break_netlist = python3 tests/scan/break_netlist.py $(CHAIN_OPTIONS)
 shift_bench = $(simulate) $(CELL_MODELS) $(MACRO_MODELS) $(1) tests/scan/scan_shift_tb.sv --top scan_shift_tb +chains=$(2)
 reset_bench = $(simulate) $(CELL_MODELS) $(MACRO_MODELS) $(1) tests/scan/reset_tb.sv --top reset_tb
@@ -67,17 +69,22 @@ scan-check: $(CHECK_NETLIST) $(CELL_MODELS)
 	grep -E '^(chain|shift cycles|scan flush)' $(SCAN_CHECK_DIR)/shift.log
 	grep -q '^scan flush: PASS' $(SCAN_CHECK_DIR)/shift.log
 
-# A cut link must stop the tracer, and a flop clocked by clk_ref, which is stopped in shift, the flush.
+# A cut link and a spare flop hung on another tree must stop the tracer. A flop clocked by clk_ref, which is
+# stopped in shift, must stop both the tracer, since its clock reaches no root gate, and the flush, which runs
+# on the lengths that the tracer still writes.
 scan-check-bad: $(CHECK_NETLIST) $(CELL_MODELS)
 	mkdir -p $(SCAN_CHECK_DIR)/bad
 	$(break_netlist) --fault cut --netlist $(CHECK_NETLIST_PATH) --output $(SCAN_CHECK_DIR)/bad/cut.v
 	$(call expect_failure,$(trace_chains) --netlist $(SCAN_CHECK_DIR)/bad/cut.v \
 	  --lengths $(SCAN_CHECK_DIR)/bad/cut_lengths.txt --listing $(SCAN_CHECK_DIR)/bad/cut_chains.txt,$(SCAN_CHECK_DIR)/bad/cut.log,^scan chains: FAIL)
 	$(break_netlist) --fault clock --netlist $(CHECK_NETLIST_PATH) --output $(SCAN_CHECK_DIR)/bad/clock.v
-	$(trace_chains) --netlist $(SCAN_CHECK_DIR)/bad/clock.v --lengths $(SCAN_CHECK_DIR)/bad/clock_lengths.txt \
-	  --listing $(SCAN_CHECK_DIR)/bad/clock_chains.txt > $(SCAN_CHECK_DIR)/bad/clock_chains.log
+	$(call expect_failure,$(trace_chains) --netlist $(SCAN_CHECK_DIR)/bad/clock.v \
+	  --lengths $(SCAN_CHECK_DIR)/bad/clock_lengths.txt --listing $(SCAN_CHECK_DIR)/bad/clock_chains.txt,$(SCAN_CHECK_DIR)/bad/clock_chains.log,^error: the clock of .* reaches no root gate)
 	$(call expect_failure,$(call shift_bench,$(SCAN_CHECK_DIR)/bad/clock.v,$(SCAN_CHECK_DIR)/bad/clock_lengths.txt),$(SCAN_CHECK_DIR)/bad/clock.log,scan flush: FAIL)
-	@echo "scan check bad inputs: both rejected"
+	$(break_netlist) --fault spare-clock --netlist $(CHECK_NETLIST_PATH) --output $(SCAN_CHECK_DIR)/bad/spare.v
+	$(call expect_failure,$(trace_chains) --netlist $(SCAN_CHECK_DIR)/bad/spare.v \
+	  --lengths $(SCAN_CHECK_DIR)/bad/spare_lengths.txt --listing $(SCAN_CHECK_DIR)/bad/spare_chains.txt,$(SCAN_CHECK_DIR)/bad/spare.log,^error: spare flop .* reaches the root gate of)
+	@echo "scan check bad inputs: all three rejected"
 
 # four-state reset
 xcheck: $(CHECK_NETLIST) $(CELL_MODELS)

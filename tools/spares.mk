@@ -1,0 +1,31 @@
+spare_report = REPORT_MODE=func REPORT_CORNER=SS $(measure) scripts/spare_report.tcl
+
+.PHONY: spare-report spare-report-bad spare-picture
+
+# spare cells
+# The report reads the layout that LAYOUT_STAGE names, in the functional mode at the slow corner, and
+# prints all but its list of spare flops.
+spare-report: $(REPORT_LAYOUT).odb
+	rm -f $(REPORT_DIR)/spare_report.txt
+	$(spare_report) > $(REPORT_DIR)/spare_report.log 2>&1; status=$$?; \
+	  grep -v '^spare_x' $(REPORT_DIR)/spare_report.txt 2>/dev/null || tail -20 $(REPORT_DIR)/spare_report.log; \
+	  grep -h '^spare report' $(REPORT_DIR)/spare_report.log; exit $$status
+
+# A spare flop whose clock pin hangs on a leaf of another tree must fail the report with its own verdict.
+SPARE_FAULT_FLOP ?= spare_x2_y4_flop_clk_div4
+SPARE_FAULT_CLOCK ?= clk_ref
+spare-report-bad: $(REPORT_LAYOUT).odb
+	mkdir -p $(REPORT_DIR)/spare_bad
+	! SPARE_FAULT="$(SPARE_FAULT_FLOP) $(SPARE_FAULT_CLOCK)" SPARE_REPORT_DIR=$(abspath $(REPORT_DIR))/spare_bad \
+	  $(spare_report) > $(REPORT_DIR)/spare_bad/spare_report.log 2>&1
+	grep -E '^spare report: .* [1-9][0-9]* failures' $(REPORT_DIR)/spare_bad/spare_report.log
+	grep -E '^  FAIL $(SPARE_FAULT_FLOP) is clocked by $(SPARE_FAULT_CLOCK),' $(REPORT_DIR)/spare_bad/spare_report.log
+	@echo "spare report bad input: rejected"
+
+# The script draws the layout with the spare cells highlighted, and writes the frames around the clusters and
+# the legend as drawings, which go over the picture and below it.
+spare-picture: $(REPORT_LAYOUT).odb
+	$(draw) flow/spare_picture.tcl > $(REPORT_DIR)/spare_picture.log 2>&1 || (tail -20 $(REPORT_DIR)/spare_picture.log; exit 1)
+	convert $(REPORT_LAYOUT)_spares_layout.png -background none mvg:$(REPORT_LAYOUT)_spares_frames.mvg -composite \
+	  mvg:$(REPORT_LAYOUT)_spares_legend.mvg -append +repage -depth 8 -colors 64 $(REPORT_LAYOUT)_spares.png
+	@echo "spare picture: $(REPORT_LAYOUT)_spares.png"
