@@ -72,6 +72,13 @@ set_output_delay {*}$scan_side -min 0 [get_ports scan_out*]
 set_max_delay $ref_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
+# scan mode
+# Leave out the hold checks from scan_mode as well. Both sign-off modes hold it constant by case analysis and it
+# changes only with the clocks stopped, so its removal check on the reset synchronizer's clear and its
+# checks through the root mux stand for an edge that never comes. Left in, they drew hold buffers onto the
+# clear gate.
+set_false_path -hold -from [get_ports scan_mode]
+
 # crossings between divided clocks
 # Hold the paths between clk_div2 and clk_div4, both ways, to one clk_ref period, the plan's budget for every
 # crossing, so that layout keeps them there. The sign-off modes give them the whole clk_div2 period that the
