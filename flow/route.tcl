@@ -22,11 +22,26 @@ global_route -guide_file $::env(BUILD_DIR)/route/$top.guide \
   -congestion_report_file $::env(BUILD_DIR)/route/congestion.rpt
 
 # timing on global routes
+# Leave the crossings between the three functional clocks out of this hold repair. On global routes the
+# window-length inputs, from clk_div4 into clk_ref, read 15 to 20 ps short of hold at FF in layout B3, and
+# in layout B2 this repair put 655 buffers on crossing endpoints, of which the hold-buffer report of the
+# final layout found none needed in either mode at either corner. The ECO stage repairs any crossing that
+# still misses hold on extracted wires, in the functional mode at FF as sign-off times it.
+foreach launch {clk_ref clk_div2 clk_div4} {
+  foreach capture {clk_ref clk_div2 clk_div4} {
+    if {$launch ne $capture} {
+      set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
+    }
+  }
+}
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+# No hold margin on global routes: in layout B8, 1,304 buffers of this repair kept 0 to 10 ps at sign-off
+# without them, and 855 more kept over 10 ps, since these estimates read hold short. The ECO stage keeps
+# its 5 ps on extracted wires.
+repair_timing -hold -hold_margin 0
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
