@@ -155,6 +155,8 @@ signoff:
 	$(MAKE) vt-share || status=1; \
 	$(MAKE) scan-check xcheck CHECK_NETLIST=$(FINAL).v || status=1; \
 	$(MAKE) reference-check reference-check-bad || status=1; \
+	$(MAKE) spare-report spare-picture || status=1; \
+	$(MAKE) -j 4 align-four-state align-four-state-netlist ALIGN_NETLIST=$(FINAL).v || status=1; \
 	exit $$status
 
 clean-finish:
