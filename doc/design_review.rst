@@ -272,3 +272,61 @@ in the last column are recorded in ``runs/``.
        fill pattern under ``except`` failed as matching no change (run X1),
        so the table lists none.
      - frozen of the ECO sign-off runs X1 and S11
+
+Release 2.0 findings
+--------------------
+
+Release 2.0 is the next base layout, with the release 1.2 function in its
+source and spare cells for metal-only ECOs (plan, Release 2.0). One review
+of the planned change, from the requirements, the plan and the release 1.2
+records, gave the findings below, and the plan was changed as stated before
+the spares were laid out. The runs named in the last column are recorded in
+``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Clusters that carry flops of their local majority clock only leave
+       ``clk_div4`` spares beside the parser alone. A metal-only fix to the
+       occupancy logic then finds no ``clk_div4`` flop near it, and a spare
+       of another clock either captures at the wrong rate or must move to
+       another tree, which changes the frozen tree and leaves a scan link
+       between two trees that needs hold buffers.
+     - serious
+     - Every cluster holds one flop of each functional clock, on a leaf of
+       its own tree and in a chain of that tree. The spare report gives,
+       for each unit and each clock, the farthest register from a spare
+       flop of the same clock.
+     - ``make spare-report`` on the final layout (each spare flop on the
+       clock of its name, the distances by unit and clock) and
+       ``make scan-check`` (every spare flop in a chain of its own tree) of
+       the release run, the floorplan check of CI (three flops in every
+       cluster, with its bad input)
+   * - S2
+     - A regular 20 um grid centred on the core puts columns on column A's
+       halo and on column B, so the bank-select channel gets no cluster,
+       and 44% of grid origins leave one of the three narrow bands empty.
+     - minor
+     - One column of clusters runs down the middle of each narrow band. A
+       grid point on a macro or its halo moves along its column to the
+       nearest free row.
+     - the spare report's farthest-register distances for the bank select,
+       ingress and ED output units, and the spare picture
+   * - S3
+     - Release 2.0 replaces release 1.2 with every tree rebuilt, the memory
+       clocks moved and the chains lengthened, so a top left as it was
+       loses port margin and its shift patterns change.
+     - minor
+     - Release 2.0 is pin- and floorplan-compatible only. The top re-times
+       and rebalances with the 2.0 views and takes chain lengths and
+       inversions from the 2.0 scan check.
+     - the frozen check of ports, pins, pin order and outline against the
+       release 1.2 final DEF, the macro places compared by the floorplan
+       check, and the integration notes

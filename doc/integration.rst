@@ -182,10 +182,8 @@ the registers. Drivers and loads are those of the functional mode.
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/handoff`` from a final layout
-and checks them. ``make signoff`` runs it on the release 1.2 layout
-(``build/patch_final``), the ECO of the release 1.1 final layout, after the
-sign-off command.
+``make handoff`` writes the views into ``build/handoff`` from the final
+layout and checks them. ``make signoff`` runs it after the sign-off command.
 
 .. list-table::
    :header-rows: 1
@@ -252,6 +250,26 @@ align at short notice keeps the inbound queue from filling, for example by
 holding back further packets while a sweep or a report runs. Ports,
 pins, the outline, the supply and the port budgets are those of release
 1.1.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new base layout with the release 1.2 function. Its ports,
+pins and their order, the outline, the macros' places, the supply grid and
+the bumps are those of release 1.2 (``make compatibility``), so it takes
+release 1.2's place at the top with no change to the top's floorplan or
+routing. Its timing is not that of release 1.2. Every clock tree is built
+again, the memory clocks lead their registers by another amount, and the
+spare flops lengthen the chains. The top therefore times and balances its
+clock again with the 2.0 views, and takes the chain lengths and inversions
+from the 2.0 scan check (``make scan-check``).
+
+The block holds 90 clusters of spare cells on a 20 um grid for fixes in
+metal alone. Each holds gates for small logic changes and a scan flop on
+each of ``clk_ref``, ``clk_div2`` and ``clk_div4`` (plan, Release 2.0). A
+later fix cuts a spare's inputs from its tie and wires it in, so it changes
+only the metal and via masks. The spare flops shift with their chains like
+every other flop, and stay in the chain whether a fix uses them or not.
 
 Known limits
 ------------

@@ -783,10 +783,13 @@ crosses a clock boundary.
 ECO method
 ~~~~~~~~~~
 
-The patch ``eco/release_1_2.patch`` changes the RTL and the reference model.
-Make applies it to a copy of the sources (``build/patch_source``) together
-with the new bench, and synthesizes the copy at high effort. The stages
-then work on the release 1.1 final database, each writing one of its own.
+Release 1.2 kept its change as a patch in ``eco/``, which make applied to a
+copy of the sources (``build/patch_source``) together with the new bench and
+synthesized at high effort. The stages then worked on the release 1.1 final
+database, each writing one of its own. Release 2.0 carries the change in its
+source, and the stages stay in ``eco/`` and ``tools/patch.mk`` for the next
+functional change, which names its patch, its changed registers and their
+units on make's command line. ``make signoff`` does not run them.
 
 .. list-table::
    :header-rows: 1
@@ -821,16 +824,143 @@ then work on the release 1.1 final database, each writing one of its own.
      - ``eco/final.tcl``
      - lay the fill again, check, extract, write the views and the GDS
 
-The changed registers are the 144 ED positions and the inbound
-``port_valid``, listed in ``eco/changed_registers.txt``. The copy stops
-with an error if any other register of the two units has a different set of
-sources in the patched netlist. The ECO configuration
-(``signoff/dme_eco.toml``) keeps the ports, pins and their order, the
-outline, the place of every start cell, the clock tree and the M8 and M9
-grid of the release 1.1 final database. Its frozen table lists the dead
-gates by name and the added registers, which are new clock sinks. The fill
-needs no entry, since the frozen check counts no fill cell (E5). Goals on cells added and nets rerouted come from the
-patch's synthesized size, with their reasons in the configuration.
+The changed registers of release 1.2 were the 144 ED positions and the
+inbound ``port_valid``. The copy stops with an error if any other register
+of the two units has a different set of sources in the patched netlist. The
+ECO configuration of release 1.2 (``signoff/dme_eco.toml`` at that release)
+kept the ports, pins and their order, the outline, the place of every start
+cell, the clock tree and the M8 and M9 grid of the release 1.1 final
+database. Its frozen table listed the dead gates by name and the added
+registers, which are new clock sinks. The fill needed no entry, since the
+frozen check counts no fill cell (E5). Goals on cells added and nets
+rerouted came from the patch's synthesized size.
+
+Release 2.0: next base layout with spare cells
+----------------------------------------------
+
+Release 2.0 is the next base layout. It carries the release 1.2 function in
+its source, spreads spare cells over the core so that a later fix can be
+made in metal alone, and fixes the clock and hold findings of release 1.2
+that only a new placement can fix. The outline, the ports, pins and their
+order, the macros' places and orientations, the grid and the bumps are
+those of release 1.2, so the block is pin- and floorplan-compatible with
+it. Every tree is built again, so its timing is not that of release 1.2
+(S3).
+
+Source
+~~~~~~
+
+The release 1.2 patch is the source of ``rtl/``, ``model/`` and
+``tests/align``, and its function and cycle timing are exactly those of
+release 1.2. This roll-in is the only RTL change since release 1.1. The
+align bench counts its loops with explicit bounds, so that the four-state
+simulator runs it as well. Releases 1.0 to 1.2 rebuild from their own
+commits.
+
+Spare cells
+~~~~~~~~~~~
+
+The spares stand in clusters on a 20 um grid over the standard-cell area.
+``flow/spares.tcl`` lays them in after global placement and before the
+chains are stitched. It finds the bands between and beside the macro
+columns as the free stretches of the core's middle row. A band gets as many
+columns as pitches fit across it, and at least one down its middle, so the
+ingress band, the bank-select channel, the RSRP update band and the east
+band each get one column and the lane area four. Each macro column gets one
+down its centre for the rows below its macros. Ten rows 20 um apart cross
+the core. A grid point on a macro or its halo moves along its column to the
+nearest free row and is dropped within 15 um of another cluster of the
+column, and one whose cluster would touch a halo moves clear of it across
+the column (S2). The grid gives 90 clusters on 12 columns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells in a cluster
+     - Count
+     - Use in a fix
+   * - ``NAND2x1``
+     - 4
+     - any two-input function with the inverters
+   * - ``NOR2x1``
+     - 2
+     - OR and NOR terms
+   * - ``INVx1``
+     - 4
+     - polarity, and the flop's true output
+   * - ``AO22x1``
+     - 2
+     - a 2:1 select with one inverter
+   * - ``XOR2x1``
+     - 1
+     - a compare or a polarity change under control
+   * - ``BUFx4f``
+     - 1
+     - a net that crosses a unit
+   * - ``SDFHx1``
+     - 3
+     - one flop on each of ``clk_ref``, ``clk_div2`` and ``clk_div4``
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - the low tie holds every spare input, the high tie is free
+
+A cluster is 19 cells and 2.4 um2, and the 90 clusters are 1,710 cells and
+219 um2. Every gate input and each flop's data input hangs on the cluster's
+low tie, and gate outputs stay open. Gates and ties carry dont_touch. The
+flops are scan flops of the design's kind, with the scan select on
+``scan_en``. Each hangs on the root gate of its clock, so the tree builder
+gives it a leaf of that tree like any other sink, and the chains take it by
+place into a chain of that tree. They carry no dont_touch, since the tree
+builder must connect them (S1). A flop of the wrong clock would capture at
+the wrong rate, or would have to move to another tree, which a metal-only
+fix cannot do. The spares are no part of the synthesized netlist, so
+equivalence and the synthesized cell count are unchanged, while the final
+netlist, the layout, power and the scan check include them.
+
+A metal-only fix cuts a spare's inputs from the low tie and wires them to
+the signals it needs, and wires its output to the load. A spare flop keeps
+its clock, scan input and scan select, and the fix rewires only its data
+input and the loads of its output. The kit's scan flop has only an inverted
+output, which also feeds the next flop of its chain, so a fix that needs the
+true value takes an inverter of the same cluster. ``make spare-report``
+gives the spares by function and clock, checks that each spare flop sits on
+the clock in its name, and gives for each unit and clock the farthest
+register from a spare flop of that clock. ``make spare-picture`` draws their
+places.
+
+Memory clock lead
+~~~~~~~~~~~~~~~~~
+
+The memory clock pins are to lead their registers by 40 ps at SS, so that
+the memory inputs need no hold buffers and the read paths gain the same time
+(Clocking). Release 2.0 does not reach it and keeps the method of release
+1.2. After the tree is built, each memory clock pin gets a buffer of its
+own, fed from the input net of the tree buffer above it and placed halfway
+towards that buffer, which leads the registers by one tree level less the
+longer wire. Feeds from higher tree nets reached 40 ps at most memories in
+trial layouts, but every such feed hung a pin and wire on an upper net that
+a whole subtree shares and moved its registers later. The ``clk_div2``
+memories stand at the far ends of their tree, where its own path is the
+fastest way in, and the feeds early enough for them moved every ``clk_div2``
+register later by up to 92 ps, past the crossing skew limit. Even six
+single climbs of one level more raised the ``clk_ref`` skew from 35 to
+63 ps. The record of these trials is in ``runs/``, and the item is open. The
+clock report gives the lead of every memory.
+
+Hold rules
+~~~~~~~~~~
+
+Hold buffers go in only where a hold check needs them. The layout
+constraints cut the hold checks from ``scan_mode`` beside those from
+``rst_n``. Both sign-off modes hold ``scan_mode`` constant, and it changes
+only with the clocks stopped, so its removal check on the reset
+synchronizer's clear stood for an edge that never comes and drew a buffer
+chain onto the clear gate in release 1.1. The route stage leaves the
+crossings between the three functional clocks out of its hold repair, which
+works on global routes, so it no longer pads the window-length inputs or any
+other crossing. The ECO stage repairs a crossing that still misses hold on
+extracted wires, in the functional mode at FF. The hold-buffer report of the
+final layout gives each class beside release 1.2.
 
 Verification
 ------------
@@ -842,8 +972,9 @@ saturates the pool with a sweep of 32 cells over the whole buffer of every
 carrier and prints ``FIGURE taps_per_lane_cycle``, which must be at least
 15.8. A second bench (``tests/reference``) rewrites a cell's reference word
 while jobs run on that cell and checks that each job used the whole old or
-the whole new word (P1). A third bench, which the release 1.2 patch adds
-(``tests/align``), sends align packets and checks each restart edge from the
-ports, and runs in the ECO configuration. The sign-off command runs the bench on the RTL and
-on the netlists, coverage and mutants, and judges equivalence, crossings,
+the whole new word (P1). A third bench (``tests/align``) sends align packets
+and checks each restart edge from the ports (E1, E4). Its seven runs also go
+through the four-state simulator on the RTL and on the final netlist
+(``make align-four-state``, ``make align-four-state-netlist``). The sign-off
+command runs the three benches on the RTL and on the netlists, coverage and mutants, and judges equivalence, crossings,
 timing in both modes at SS and FF, the layout, the grid and the decks.

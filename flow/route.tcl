@@ -38,7 +38,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
-# No hold margin on global routes: in layout B8, 1,304 buffers of this repair kept 0 to 10 ps at sign-off
+# No hold margin on global routes: in layout B5, 1,304 buffers of this repair kept 0 to 10 ps at sign-off
 # without them, and 855 more kept over 10 ps, since these estimates read hold short. The ECO stage keeps
 # its 5 ps on extracted wires.
 repair_timing -hold -hold_margin 0
