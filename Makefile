@@ -70,7 +70,8 @@ $(SYNTH_DIR)/$(DESIGN_TOP).v: $(STAMP_DIR)/$(notdir $(SYNTH_DIR))
 	$(synthesize) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	grep -E '^(cells|registers|area|worst slack)' $(@D)/synth.log
 
-$(STAMP_DIR)/floorplan: $(NETLIST) $(STAGE_INPUTS) flow/floorplan.tcl flow/grid.tcl flow/check_macros.tcl flow/check_supply.tcl FORCE
+$(STAMP_DIR)/floorplan: $(NETLIST) $(STAGE_INPUTS) flow/floorplan.tcl flow/pin_places.tcl flow/grid.tcl flow/check_macros.tcl \
+  flow/check_supply.tcl FORCE
 	$(call stamp,$(FLOORPLAN_SETTINGS))
 
 $(BUILD)/floorplan/$(DESIGN_TOP).odb: $(STAMP_DIR)/floorplan

@@ -193,12 +193,18 @@ tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_
   -halo_width_x $halo_x -halo_width_y $halo_y
 
 # pins
-set_io_pin_constraint -pin_names [get_ports {smp_* clk_ref rst_n}] -region left:*
-set_io_pin_constraint -pin_names [get_ports {msg_*}] \
-  -region [format "top:%.2f-%.2f" [expr {$column_b + $bank_width}] $column_c]
-set_io_pin_constraint -pin_names [get_ports {ed_flag*}] -region right:*
-set_io_pin_constraint -pin_names [get_ports {scan_*}] -region bottom:*
-place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL)
+# Release 2.0 takes the place of release 1.2 at the top, so every signal pin keeps its release 1.2 shape and
+# place. The pin placer, run on the 2.0 netlist with the constraints below, moved 143 of the 159 pins.
+if {[file exists $flow_dir/pin_places.tcl]} {
+  source $flow_dir/pin_places.tcl
+} else {
+  set_io_pin_constraint -pin_names [get_ports {smp_* clk_ref rst_n}] -region left:*
+  set_io_pin_constraint -pin_names [get_ports {msg_*}] \
+    -region [format "top:%.2f-%.2f" [expr {$column_b + $bank_width}] $column_c]
+  set_io_pin_constraint -pin_names [get_ports {ed_flag*}] -region right:*
+  set_io_pin_constraint -pin_names [get_ports {scan_*}] -region bottom:*
+  place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL)
+}
 
 source $flow_dir/grid.tcl
 
