@@ -845,7 +845,13 @@ that only a new placement can fix. The outline, the ports, pins and their
 order, the macros' places and orientations, the grid and the bumps are
 those of release 1.2, so the block is pin- and floorplan-compatible with
 it. Every tree is built again, so its timing is not that of release 1.2
-(S3).
+(S3). The pin placer, given the 2.0 netlist and the pin constraints of the
+floorplan, moved 143 of the 159 signal pins, so the floorplan now places
+each pin from a list that ``scripts/pin_places.py`` wrote from the release
+1.2 final DEF (``flow/pin_places.tcl``). ``make compatibility`` runs the
+sign-off command's frozen check of ports, pins, pin order and outline
+against that DEF, built from the release 1.2 commit, and the floorplan check
+on the macro places.
 
 Source
 ~~~~~~
