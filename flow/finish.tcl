@@ -21,6 +21,18 @@ drt::check_drc -output_file $final_dir/drc.rpt
 
 # layout views
 # The database and DEF are written before extraction, which drops the router's metal patches.
+# port buffers freed
+# The place stage held each port's buffer and net. The views and reports judge them as free cells.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net isDoNotTouch] && [llength [$net getITerms]] == 1} {
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      $net setDoNotTouch 0
+      $inst setDoNotTouch 0
+    }
+  }
+}
 write_stage final
 write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL} $final_dir/$top.v
 

@@ -9,6 +9,27 @@ repair_tie_fanout -separation 1 $::env(TIE_LOW_CELL)/L
 repair_tie_fanout -separation 1 $::env(TIE_HIGH_CELL)/H
 buffer_ports
 
+# port buffers
+# Hold each port's buffer and the port's own net, so that no later repair takes the buffer out or puts hold
+# buffers between it and the pin. A port that global placement's timing repair had already buffered keeps
+# that buffer. In layout B8 the setup repair took out the buffer of smp_tag[2], its
+# register stood 64 um from the pin, and the 12 fF of port wire put the port's Liberty model 2.3 ps off the
+# netlist in hold, over the hand-off check's 2 ps. The final stage frees them again.
+set held_ports 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {[string match BUF* [[$inst getMaster] getName]]} {
+    $net setDoNotTouch 1
+    $inst setDoNotTouch 1
+    incr held_ports
+  }
+}
+puts "port buffers held: $held_ports"
+
 # electrical repair
 estimate_parasitics -placement
 repair_design
