@@ -48,7 +48,7 @@ PLACE_SETTINGS = $(LAYOUT_SETTINGS) PLACE_THREADS DONT_USE_CELLS MIN_ROUTING_LAY
 PICTURE_SETTINGS = draw DESIGN_TOP LEF_FILES
 
 .PHONY: synth floorplan scan global place ci-flow equivalence early record-picture record-units select-path vt-share clean \
-  compatibility \
+  compatibility record-release-pictures \
   FORCE
 
 synth: $(SYNTH_DIR)/$(DESIGN_TOP).v
@@ -121,6 +121,13 @@ equivalence: $(BUILD)/global/$(DESIGN_TOP).odb
 
 early: $(BUILD)/place/$(DESIGN_TOP).odb
 	signoff run signoff/dme.toml --early $(BUILD)/place/$(DESIGN_TOP).def
+
+# The committed pictures of release 2.0 are its final layout, reduced, coloured by unit and with its spares.
+record-release-pictures: $(BUILD)/final/$(DESIGN_TOP).png $(BUILD)/final/$(DESIGN_TOP)_units.png
+	test -f $(BUILD)/final/$(DESIGN_TOP)_spares.png
+	convert $(BUILD)/final/$(DESIGN_TOP).png -resize 480x480 -colors 64 runs/routed_2_0.png
+	convert $(BUILD)/final/$(DESIGN_TOP)_units.png -colors 64 runs/units_2_0.png
+	convert $(BUILD)/final/$(DESIGN_TOP)_spares.png -colors 64 runs/spares_2_0.png
 
 # setup slack of the reference table's column select, at placement unless REPORT_STAGE names another stage
 select-path: $(BUILD)/place/$(DESIGN_TOP).odb
