@@ -23,8 +23,8 @@ clock gates, and never reach a port, so the top sees no generated clock.
 The clock insertion delay is in the Liberty models, as the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the clock pin,
 early and late, over the clock's input slew. Read it there for the corner in
-use. In release 1.1 (run S8) the registers' mean clock arrival at SS was
-280.7 to 289.3 ps over the three trees, and the latest 298.9 ps
+use. In release 2.0 (run S18) the registers' mean clock arrival at SS is
+303.2 to 306.3 ps over the three trees, and the latest 317.9 ps
 (``make clock-report``).
 
 Reset
@@ -88,7 +88,7 @@ captures from it must therefore see its clock about one insertion delay after
 the block's ``clk_ref`` pin. The top balances those registers to the block's
 insertion delay, or the difference comes out of the budgets above. Inside,
 the port registers of the west, north and east edges stay within 25 ps of
-the mean (7.3 ps in run S8).
+the mean (6.2 ps in run S18).
 
 Pins and supply
 ---------------
@@ -149,8 +149,8 @@ Each rail thus has 16 bumps, one every 50 um along a row, and the order
 flips from row to row so that both rails serve each edge alike.
 
 The limit is a static drop of 3% on each rail, from the bump to the cells.
-With these bumps run S8 measured 1.27% on VDD and 1.44% on VSS at the
-workload power of 142.3 mW at TT.
+With these bumps run S18 measured 1.80% on VDD and 1.76% on VSS at the
+workload power of 143.0 mW at TT.
 The chip's own drop up to the bumps adds to it, so the chip's supply budget
 must leave room for the block's share.
 
@@ -166,12 +166,13 @@ divider's and the reset synchronizer's included. The SRAMs are not scanned.
 In functional mode both are low, and each ``scan_out`` passes a gate on
 ``scan_mode`` and stays low.
 
-Each chain stays within one clock tree. In run S8 the 11
-chains of the ``clk_ref`` tree hold 1,875 or 1,876 flops, the 3 of
-``clk_div2`` 1,717 and the 2 of ``clk_div4`` 1,091 or 1,092. The kit's scan
-flop has only an inverted output, so a chain with an odd number of flops
-inverts. ``make scan-check`` lists the length and inversion of each
-chain.
+Each chain stays within one clock tree. In release 2.0 (run S18) the 11
+chains of the ``clk_ref`` tree hold 1,886 or 1,887 flops, the 3 of
+``clk_div2`` 1,752 or 1,753 and the 2 of ``clk_div4`` 1,136 or 1,137, the
+270 spare flops included. The kit's scan flop has only an inverted output,
+so a chain with an odd number of flops inverts. ``make scan-check`` lists
+the length and inversion of each chain, and the top takes them from the
+release it integrates.
 
 The shift constraints give every data port, the chain ends and the
 functional ports alike, 40% of the ``scan_clk`` period outside the block
@@ -218,10 +219,12 @@ Each model is checked before ``make handoff`` passes. It is timed in a small
 top that holds the block as its one cell, and the worst setup and hold slack
 of each data port is compared with the full netlist and parasitics in the
 same port context, with a tolerance of 2 ps. A model arc differs from the
-netlist only through its tables over clock and data slew, by at most 0.64 ps
-in the four views of run S8. The tolerance leaves about three times that
-and is under a tenth of the 27 ps setup uncertainty, so an arc off by one small
-buffer's delay fails. ``make handoff-check`` prints the comparison, and
+netlist only through its tables over clock and data slew, by at most 0.98 ps
+in the four views of run S18. The tolerance is under a tenth of the 27 ps
+setup uncertainty, so an arc off by one small buffer's delay fails. In run
+S16 one port, ``smp_tag[2]``, read 2.31 ps off in hold, since its first cell
+stood 64 um from the pin and its input slew lay outside the model's tables,
+so every port now keeps its buffer at the pin. ``make handoff-check`` prints the comparison, and
 ``make handoff-check-bad`` shows it rejecting an altered arc, a tightened
 tolerance, an abstract without its M8 supply shapes and one with a gap cut
 into an obstruction.

@@ -289,11 +289,163 @@ the placed standard cells without taps and macros.
      - 0
      - 38,509
      - 114,812
+   * - B1, release 1.2 source, no spares
+     - ``release_2_0.rst``
+     - final layout, flow only
+     - +56.8 (flow, final)
+     - 0
+     - met (flow)
+     - 0
+     - 0
+     - 38,509
+     - not counted
+   * - B2, 80 spare clusters
+     - ``release_2_0.rst``
+     - final layout, hold-buffer and clock reports
+     - +49.8 (flow, final)
+     - 0
+     - met (flow)
+     - 0
+     - 0
+     - 38,509
+     - not counted
+   * - B3, memory feeds with size trim
+     - ``memory_clock_lead_2_0.rst``
+     - final layout, flow only
+     - +51.4 (flow, final)
+     - 0
+     - met (flow)
+     - 0
+     - 0
+     - 38,509
+     - not counted
+   * - B4, memory feeds with repeaters
+     - ``memory_clock_lead_2_0.rst``
+     - final layout, clock report over the crossing skew limit
+     - +47.7 (flow, final)
+     - 0
+     - met (flow)
+     - 0
+     - 0
+     - 38,509
+     - not counted
+   * - B5, crossings out of the route stage's hold repair
+     - ``release_2_0.rst``
+     - final layout, hold-buffer and clock reports
+     - +54.1 (flow, final)
+     - 0
+     - met (flow)
+     - 0
+     - 0
+     - 38,509
+     - not counted
+   * - B6, single memory climbs, no route hold margin
+     - ``memory_clock_lead_2_0.rst``
+     - final layout; sign-off slack, parasitics and electrical passed
+     - +46.5 (flow, final)
+     - 0
+     - met (sign-off, both modes)
+     - 0
+     - 0
+     - 38,509
+     - not counted
+   * - B7 and S14, ``make signoff`` of ``c737a63``
+     - ``release_2_0.rst``
+     - stopped in the sign-off run; the compatibility check failed on pins
+     - +54.2 (flow, final)
+     - 0
+     - met (flow)
+     - 0
+     - 0
+     - 38,509
+     - not counted
+   * - S16, ``make signoff`` of ``58175f2``
+     - ``release_2_0.rst``
+     - SIGNOFF PASS; the hand-off check failed on ``smp_tag[2]``
+     - +53.0 (func)
+     - 0
+     - +2.1 (func and shift, FF)
+     - 0
+     - 0
+     - 38,509
+     - 115,912
+   * - S17, ``--release`` run on S16's build
+     - ``release_2_0.rst``
+     - SIGNOFF PASS, release bars
+     - +53.0 (func)
+     - 0
+     - +2.1 (func and shift, FF)
+     - 0
+     - 0
+     - 38,509
+     - 115,912
+   * - K1, ``make compatibility`` on S14's layout
+     - ``release_2_0.rst``
+     - frozen check failed on pins (143) and pin order (126)
+     - not timed
+     - 
+     - 
+     - 
+     - 
+     - 38,509
+     - not counted
+   * - B8, release 1.2 pins, the layout of S16
+     - ``release_2_0.rst``
+     - final layout
+     - +51.0 (flow, final)
+     - 0
+     - met (flow)
+     - 0
+     - 0
+     - 38,509
+     - 115,912
+   * - K2, ``make compatibility`` on S16's layout
+     - ``release_2_0.rst``
+     - frozen check of ports, pins, pin order and outline passed, 20 macros
+       in place
+     - not timed
+     - 
+     - 
+     - 
+     - 
+     - 38,509
+     - 115,912
+   * - B9, buffers of inputs named by the port buffering held
+     - ``release_2_0.rst``
+     - final layout; the hand-off check failed on ``smp_tag[2]`` (3.13 ps)
+     - +50.1 (flow, final)
+     - 0
+     - met (flow)
+     - 0
+     - 0
+     - 38,509
+     - not counted
+   * - B10 and S18, ``make signoff`` of release 2.0
+     - ``release_2_0.rst``
+     - SIGNOFF PASS, every script passed
+     - +61.7 (func)
+     - 0
+     - +4.7 (func and shift, FF)
+     - 0
+     - 0
+     - 38,509
+     - 116,722
+   * - S19, ``--release`` run of release 2.0
+     - ``release_2_0.rst``
+     - see the record
+     - +61.7 (func)
+     - 0
+     - +4.7 (func and shift, FF)
+     - 0
+     - 0
+     - 38,509
+     - 116,722
 
 The lane count at first synthesis is in ``lane_count.rst``.
-``signoff.csv`` holds the figures of runs S8 and S9, which are equal, and
-those of the ECO configuration from run S11, written by the sign-off
-command's ``--record``. ``routed_1_2.png`` and ``units_1_2.png`` are the
+``signoff.csv`` holds the figures of run S18, written by the sign-off
+command's ``--record``. ``routed_2_0.png``, ``units_2_0.png`` and
+``spares_2_0.png`` are the pictures of S18's final layout, written by
+``make record-release-pictures``. ``routed_1_2.png`` and ``units_1_2.png`` are the
 pictures of the release 1.2 layout, which S11 and S12 built byte for byte.
 ``placed.png`` is the layout picture of run P2, written by
 ``make place record-picture``, ``routed.png`` that of run S8, reduced
