@@ -20,3 +20,14 @@ plusargs = [
   "+cell=31 +word=7 +first=992 +trials=64 +seed=4",
   "+cell=13 +word=3 +first=850 +trials=4 +group=4 +seed=5",
 ]
+
+# align packet
+# The third bench sends align packets from the interface specification alone and checks each restart
+# edge from the ports: in each clk_div4 phase, masks, pairs, neighbours in the queue and the RSSI
+# windows, the first edge after reset, behind a sweep and a stalled report, and through the workload.
+[[extra_bench]]
+top = "dme_align_tb"
+files = ["tb/models/fakeregfile_128x64.v", "tb/models/fakeram7_256x32.v", "tb/models/synchronizer_flop.sv",
+         "model/dme_model.sv", "tests/align/dme_align_tb.sv"]
+plusargs = ["+test=phases", "+test=masks", "+test=pairs", "+test=neighbours", "+test=first_edge",
+            "+test=queued", "+test=workload"]
