@@ -27,7 +27,7 @@ def move_pin(text, design, name):
     """Put an east port on the west edge."""
     xl, yl, xh, yh = design["die"]
     units = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
-    pattern = rf"(^\s*- {re.escape(name)} \+ NET .*?\+ PLACED \( )\S+ \S+( \))"
+    pattern = rf"(^\s*- {re.escape(name)} \+ NET .*?\+ (?:PLACED|FIXED) \( )\S+ \S+( \))"
     spoiled, count = re.subn(pattern, rf"\g<1>{int(xl * units)} {int((yl + yh) / 2 * units)}\g<2>", text, count=1, flags=re.S | re.M)
     return spoiled if count else None
 
