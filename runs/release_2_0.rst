@@ -34,9 +34,15 @@ on clean clones with empty build folders.
      - SIGNOFF PASS, every script passed
    * - S19
      - ``621c4ee``
-     - ``signoff run signoff/dme.toml --release`` on S18's build, beside
-       S18's scripts
-     - see below
+     - ``signoff run signoff/dme.toml --release`` on S18's build
+     - SIGNOFF PASS, 29 checks under the release bars, record included,
+       38.8 min
+   * - S20
+     - ``39953fc``, with the align bench in the configuration
+     - ``signoff run --only lock,design,bench,gatesim,coverage,mutants`` on
+       S18's build
+     - all six passed with the three benches: coverage 99.5% lines and
+       99.0% branches, mutants 96.7% and 90.0%, in 37.6 min
 
 Three findings shaped the release commit. The pin placer, given the 2.0
 netlist, moved 143 of the 159 signal pins of release 1.2, so the
@@ -53,6 +59,16 @@ leaves the crossings to the ECO stage, and works with no margin. The memory
 clock lead was tried five ways and stays open
 (``memory_clock_lead_2_0.rst``).
 
+The commit that meant to add the align bench to ``signoff/dme.toml`` as a
+third extra bench left the file unchanged, so the sign-off runs S16 to S19
+ran the locked and reference-write benches alone on the RTL and the
+netlists, and coverage and mutants counted those two. ``make signoff`` ran
+the align bench's seven runs on the four-state simulator on the RTL and on
+the final netlist, and all passed in S18. Commit ``39953fc`` adds the
+bench, and S20 ran the function checks with it on S18's build.
+The first start of S19 stopped on a full disk, beside S18's last scripts,
+and S19 was started again once space was freed.
+
 The compatibility check K2 ran ``make compatibility`` on S16's build, whose
 floorplan and pins S18 repeats: the sign-off command's frozen check of
 ports, pins, pin order and outline against the release 1.2 final DEF passed
@@ -64,6 +80,8 @@ build of commit ``9613375``, copied in place of the rebuild that
 ::
 
   S18  SIGNOFF PASS dme: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  S19  SIGNOFF PASS dme: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  S20  SIGNOFF PARTIAL dme (not signed off): 6 passed
   S18  clock report func SS: within every limit
   S18  crossing report: every crossing meets setup, hold and skew
   S18  ``u_energy.align_restart*``  clk_ref  clk_div2  16  477.4  20.6  -6.4 to 1.6
@@ -137,7 +155,7 @@ build of commit ``9613375``, copied in place of the rebuild that
      - 28,282 flops, 270 of them spares, each in a chain of its own tree
    * - coverage, lines and branches
      - 99.5%, 99.0%
-     - 99.4%, 98.9%
+     - 99.4%, 98.9% without the align bench; 99.5%, 99.0% with it (S20)
    * - mutants, all and control
      - 96.7%, 90.0%
      - 96.7%, 90.0%

@@ -432,7 +432,17 @@ the placed standard cells without taps and macros.
      - 116,722
    * - S19, ``--release`` run of release 2.0
      - ``release_2_0.rst``
-     - see the record
+     - SIGNOFF PASS, release bars
+     - +61.7 (func)
+     - 0
+     - +4.7 (func and shift, FF)
+     - 0
+     - 0
+     - 38,509
+     - 116,722
+   * - S20, function checks with the align bench on S18's build
+     - ``release_2_0.rst``
+     - lock, design, bench, netlist, coverage and mutants passed
      - +61.7 (func)
      - 0
      - +4.7 (func and shift, FF)
