@@ -449,9 +449,30 @@ sweep is running.
 Reports
 ~~~~~~~
 
-A report is a header word followed by its payload. The header holds
-``0xA0 + kind`` in ``[31:24]``, the carrier in ``[23:16]`` (0 for other
-kinds) and the payload length in ``[15:0]``.
+A report is a header word followed by its payload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Header bits
+     - Field
+   * - ``[31:24]``
+     - ``0xA0 + kind``
+   * - ``[23]``
+     - sequence bit (release 2.1)
+   * - ``[22:16]``
+     - carrier of an RSRP report, 0 for other kinds
+   * - ``[15:0]``
+     - payload length in words
+
+The sequence bit is 0 in the first report sent after reset and the
+complement of the previous report's bit in each later one, so a controller
+sees a lost or repeated report as two equal bits in a row. A report request
+of an unknown kind sends nothing and does not count. A counters clear leaves
+the bit as it is, and a reset in mid-run clears it, so the first report
+after that reset carries 0 again. In release 2.0 and earlier the bit is
+always 0 and the carrier field is ``[23:16]``. A controller that reads
+``[23:16]`` as the carrier sees the carrier plus 128 times the bit.
 
 .. list-table::
    :header-rows: 1
