@@ -149,6 +149,7 @@ include tools/reference.mk
 include tools/patch.mk
 include tools/align.mk
 include tools/spares.mk
+include tools/metal.mk
 
 # compatibility with release 1.2
 # The release 1.2 final DEF is built from its release commit in a folder of its own, as make signoff built it

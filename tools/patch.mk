@@ -3,7 +3,8 @@
 # cones are copied into the final database. Each stage writes a database of its own under build/patch_STAGE.
 # Release 1.2 last ran these stages. Name the next patch, its changed registers and the units that they
 # lie in on make's command line, for example PATCH=eco/NAME.patch PATCH_CHANGED=eco/NAME_registers.txt
-# PATCH_UNITS="u_msg_in. u_energy.".
+# PATCH_UNITS="u_msg_in. u_energy.". The patched copy and its synthesis need PATCH alone, which the
+# metal-only ECO of tools/metal.mk also uses.
 PATCH ?=
 PATCH_CHANGED ?=
 PATCH_UNITS ?=
@@ -14,7 +15,7 @@ PATCH_FINAL = $(BUILD)/patch_final/$(DESIGN_TOP)
 PATCH_STAGES = insert place clock route repair final
 PATCH_SYNTH_EFFORT = high
 
-.PHONY: patch-check patch-source patch-synth $(addprefix patch-,$(PATCH_STAGES)) patch-gds patch-picture patch-unit-picture \
+.PHONY: patch-check patch-cones-check patch-source patch-synth $(addprefix patch-,$(PATCH_STAGES)) patch-gds patch-picture patch-unit-picture \
   clean-patch
 
 patch-source: $(PATCH_SOURCE)/design.json
@@ -25,8 +26,11 @@ patch-gds: $(PATCH_FINAL).gds
 # patched copy
 # The copy's design file names its sources from the project's root, so that sign-off reads them there.
 patch-check:
-	@test -n "$(PATCH)" -a -f "$(PATCH)" -a -n "$(PATCH_CHANGED)" -a -n "$(PATCH_UNITS)" \
-	  || (echo "error: give PATCH, PATCH_CHANGED and PATCH_UNITS for a functional ECO"; exit 1)
+	@test -n "$(PATCH)" -a -f "$(PATCH)" || (echo "error: give PATCH, the patch of the sources"; exit 1)
+
+patch-cones-check: patch-check
+	@test -n "$(PATCH_CHANGED)" -a -n "$(PATCH_UNITS)" \
+	  || (echo "error: give PATCH_CHANGED and PATCH_UNITS for a functional ECO"; exit 1)
 
 $(STAMP_DIR)/patch_source: $(PATCH) design.json $(shell find $(PATCH_SOURCE_DIRS) -type f) FORCE | patch-check
 	$(call stamp,PATCH_SOURCE_DIRS)
@@ -48,7 +52,7 @@ endif
 
 # cones into the frozen database
 $(STAMP_DIR)/patch_insert: $(FINAL).odb $(FINAL).def $(SYNTH_DIR)/$(DESIGN_TOP).v $(BUILD)/patch_synth/$(DESIGN_TOP).v \
-  eco/cones.py $(PATCH_CHANGED) eco/insert.tcl flow/setup.tcl FORCE
+  eco/cones.py $(PATCH_CHANGED) eco/insert.tcl flow/setup.tcl FORCE | patch-cones-check
 	$(call stamp,lay_out LIB_FILES SCAN_FLOP_MAP)
 
 $(BUILD)/patch_insert/$(DESIGN_TOP).odb: $(STAMP_DIR)/patch_insert

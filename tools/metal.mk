@@ -1,0 +1,89 @@
+# metal-only ECO
+# Release 2.1 adds the report sequence bit on the release 2.0 database with spare cells alone. The patch
+# in eco/ gives the patched copy of the sources and its synthesis, for the sign-off of the function. The
+# layout stages edit the final database, route the changed nets on M1 to M4 in a scratch session and
+# read the spliced DEF back. Each writes a folder of its own under build/metal_STAGE.
+METAL_PATCH = eco/sequence.patch
+METAL_FINAL = $(BUILD)/metal_final/$(DESIGN_TOP)
+METAL_SETTINGS = $(LAYOUT_SETTINGS) LEF_FILES TIE_HIGH_CELL
+
+.PHONY: metal-source metal-synth metal-edit metal-route metal-final metal-gds metal-slacks metal-picture clean-metal
+
+metal-source:
+	$(MAKE) patch-source PATCH=$(METAL_PATCH)
+
+metal-synth:
+	$(MAKE) patch-synth PATCH=$(METAL_PATCH)
+
+metal-edit: $(BUILD)/metal_edit/$(DESIGN_TOP).odb
+metal-route: $(BUILD)/metal_route/$(DESIGN_TOP).def
+metal-final: $(METAL_FINAL).odb
+metal-gds: $(METAL_FINAL).gds
+
+# edit of the release 2.0 database
+$(STAMP_DIR)/metal_edit: $(FINAL).odb $(FINAL).spef eco/metal_edit.tcl flow/setup.tcl constraints/dme_func.sdc FORCE
+	$(call stamp,$(METAL_SETTINGS))
+
+$(BUILD)/metal_edit/$(DESIGN_TOP).odb: $(STAMP_DIR)/metal_edit
+	mkdir -p $(@D)
+	$(call lay_out,$(THREADS)) eco/metal_edit.tcl > $(@D)/edit.log 2>&1 || (tail -30 $(@D)/edit.log; exit 1)
+	grep -h "^metal edit" $(@D)/edit.log
+
+# changed nets routed in a scratch session and spliced into the edited DEF
+$(STAMP_DIR)/metal_route: $(BUILD)/metal_edit/$(DESIGN_TOP).odb eco/metal_route.tcl eco/metal_splice.py FORCE
+	$(call stamp,$(METAL_SETTINGS) ROUTE_THREADS)
+
+$(BUILD)/metal_route/$(DESIGN_TOP).def: $(STAMP_DIR)/metal_route
+	mkdir -p $(@D)
+	$(call lay_out,$(ROUTE_THREADS)) eco/metal_route.tcl > $(@D)/route.log 2>&1 || (tail -30 $(@D)/route.log; exit 1)
+	grep -h "^metal route" $(@D)/route.log
+	grep -h "Number of violations" $(@D)/route.log | tail -n 1
+	python3 eco/metal_splice.py --edited $(BUILD)/metal_edit/$(DESIGN_TOP).def --routed $(@D)/scratch.def \
+	  --changes $(BUILD)/metal_edit/changed_nets.tsv --output $@.part
+	mv $@.part $@
+	rm $(@D)/scratch.def
+
+# patched layout, its checks, views and timing
+$(STAMP_DIR)/metal_final: $(BUILD)/metal_route/$(DESIGN_TOP).def eco/metal_final.tcl $(FINISH_INPUTS) FORCE
+	$(call stamp,$(FINISH_SETTINGS) LEF_FILES)
+
+$(METAL_FINAL).odb: $(STAMP_DIR)/metal_final
+	mkdir -p $(@D)
+	$(call lay_out,$(ROUTE_THREADS)) eco/metal_final.tcl > $(@D)/final.log 2>&1 || (tail -30 $(@D)/final.log; exit 1)
+	grep -h -e "^metal final" -e "check_wiring" -e "^antenna violations" $(@D)/final.log
+	cat $(@D)/timing.rpt $(@D)/hold.rpt
+
+# layout stream
+$(BUILD)/metal_final/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	mkdir -p $(@D)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(LEF_FILES) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	  --reference-dir $(BUILD_DIR)/metal_final
+
+$(STAMP_DIR)/metal_gds: $(METAL_FINAL).odb $(BUILD)/metal_final/klayout.lyt FORCE
+	$(call stamp,STREAM FLOW_HOME PLATFORM_DIR DESIGN_TOP)
+
+$(METAL_FINAL).gds: $(STAMP_DIR)/metal_gds
+	GDS_ALLOW_EMPTY='fake.*' $(STREAM) -zz -rd design_name=$(DESIGN_TOP) -rd in_def=$(abspath $(METAL_FINAL).def) \
+	  -rd in_files="$(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds" \
+	  -rd seal_file= -rd layer_map= -rd tech_file=$(abspath $(BUILD)/metal_final/klayout.lyt) \
+	  -rd out_file=$(abspath $@) -r $(FLOW_HOME)/util/def2stream.py > $(@D)/stream.log 2>&1 \
+	  || (tail -20 $(@D)/stream.log; rm -f $@; exit 1)
+
+# slacks on the changed paths, before the fix on the release 2.0 layout and after it, at both corners
+metal-slacks: $(METAL_FINAL).odb
+	status=0; \
+	for stage in final metal_final; do for corner in SS FF; do \
+	  LAYOUT_STAGE=$$stage REPORT_CORNER=$$corner $(measure) eco/metal_slack.tcl \
+	    > $(BUILD)/$$stage/metal_slacks_$$corner.log 2>&1 || status=1; \
+	  grep -h "^metal slack" $(BUILD)/$$stage/metal_slacks_$$corner.log | sed "s/^/$$stage /" || status=1; \
+	done; done; exit $$status
+
+# the fix's cells and wires, and the patched layout
+metal-picture: $(METAL_FINAL).odb
+	$(draw) eco/metal_picture.tcl > $(BUILD)/metal_final/picture.log 2>&1 || (tail -20 $(BUILD)/metal_final/picture.log; exit 1)
+	@echo "metal picture: $(METAL_FINAL)_fix.png"
+
+clean-metal:
+	rm -rf $(addprefix $(BUILD)/metal_,edit route final)
+	rm -f $(addprefix $(STAMP_DIR)/metal_,edit route final gds)
