@@ -39,6 +39,47 @@ if {[info exists ::env(SPARE_FAULT)] && $::env(SPARE_FAULT) ne ""} {
   puts "spare fault: clock pin of $fault_flop moved to [$leaf getName] of the $fault_clock tree"
 }
 
+# rewired spare pin
+# SPARE_REWIRE names a spare cell and one of its inputs. The session moves that pin off the low tie onto a
+# net of its own, as a fix would, and never writes the database. With the pin's cell left out of the list
+# of spares used, the report must fail.
+if {[info exists ::env(SPARE_REWIRE)] && $::env(SPARE_REWIRE) ne ""} {
+  lassign $::env(SPARE_REWIRE) rewire_cell rewire_pin
+  set rewired [$block findInst $rewire_cell]
+  if {$rewired eq "NULL" || [$rewired findITerm $rewire_pin] eq "NULL"} {
+    error "SPARE_REWIRE: no pin $rewire_cell/$rewire_pin"
+  }
+  set iterm [$rewired findITerm $rewire_pin]
+  set tie [$iterm getNet]
+  set held [$rewired isDoNotTouch]
+  $rewired setDoNotTouch 0
+  $tie setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect [odb::dbNet_create $block spare_rewire_probe]
+  $rewired setDoNotTouch $held
+  $tie setDoNotTouch 1
+  puts "spare rewire: $rewire_cell/$rewire_pin moved off its low tie"
+}
+
+# spares used
+# A metal-only fix writes the list of the spare cells that it wired. Those are judged as used cells, and
+# every other spare as before.
+set used {}
+if {[info exists ::env(SPARE_USED_LIST)] && $::env(SPARE_USED_LIST) ne ""} {
+  set file [open $::env(SPARE_USED_LIST)]
+  if {[gets $file] ne "cell\tmaster\tuse"} {
+    error "$::env(SPARE_USED_LIST) does not begin with the list's heading"
+  }
+  while {[gets $file line] >= 0} {
+    lassign [split $line \t] cell master use
+    if {[$block findInst $cell] eq "NULL"} {
+      error "$::env(SPARE_USED_LIST) names $cell, which the layout lacks"
+    }
+    dict set used $cell [list $master $use]
+  }
+  close $file
+}
+
 set ::clock_tree_built 1
 read_sdc $root/constraints/dme_$mode.sdc
 
@@ -151,6 +192,7 @@ line ""
 line "cluster contents"
 set short_clusters 0
 set loose_pins 0
+set used_in {}
 set touchable 0
 set resized {}
 dict for {prefix members} $clusters {
@@ -179,14 +221,31 @@ dict for {prefix members} $clusters {
       incr touchable
       fail "[$inst getName] has lost dont_touch"
     }
+    set rewired 0
     foreach iterm [$inst getITerms] {
       set pin [[$iterm getMTerm] getName]
       set tied [expr {$low_net ne "NULL" && [$iterm getNet] eq $low_net}]
       if {($role eq "gate" && [$iterm isInputSignal] || $role eq "flop" && $pin eq "D" || $role eq "low" && $pin eq "L") \
         && !$tied} {
-        incr loose_pins
-        fail "[$inst getName]/$pin is not on ${prefix}_low"
+        incr rewired
+        if {![dict exists $used [$inst getName]]} {
+          incr loose_pins
+          fail "[$inst getName]/$pin is not on ${prefix}_low, and the cell is not in the list of spares used"
+        }
       }
+    }
+    if {$role eq "high" && [[$inst findITerm H] getNet] ne "NULL"} {
+      incr rewired
+      if {![dict exists $used [$inst getName]]} {
+        incr loose_pins
+        fail "[$inst getName]/H drives a net, and the cell is not in the list of spares used"
+      }
+    }
+    if {[dict exists $used [$inst getName]]} {
+      if {!$rewired} {
+        fail "[$inst getName] is in the list of spares used, but no pin of it was wired"
+      }
+      dict lappend used_in $prefix [$inst getName]
     }
   }
   set missing {}
@@ -212,8 +271,40 @@ dict for {prefix members} $clusters {
     fail "cluster $prefix holds [join $missing {, }]"
   }
 }
-line [format "clusters short of the mix %d, gates and ties without dont_touch %d, pins off the low tie %d" \
+line [format "clusters short of the mix %d, gates and ties without dont_touch %d, unlisted pins off the low tie %d" \
   $short_clusters $touchable $loose_pins]
+
+# used and remaining spares
+line ""
+line "spares used, as the fix listed them"
+line [format "%-32s %-22s %s" "cell" "master" "use"]
+foreach cell [dict keys $used] {
+  line [format "  %-30s %-22s %s" $cell {*}[dict get $used $cell]]
+}
+line "spares used [dict size $used] in [dict size $used_in] clusters"
+line ""
+line [format "%-24s %6s %6s %9s" "spare kind" "count" "used" "remaining"]
+set used_kinds {}
+foreach cell [dict keys $used] {
+  set inst [$block findInst $cell]
+  set kind [[$inst getMaster] getName]
+  if {[regexp {_flop_(.+)$} $cell -> clock]} {
+    set kind "flop $clock"
+  }
+  dict incr used_kinds $kind
+}
+set kinds {}
+dict for {prefix members} $clusters {
+  foreach member $members {
+    lassign $member inst role clock
+    dict incr kinds [expr {$role eq "flop" ? "flop $clock" : [[$inst getMaster] getName]}]
+  }
+}
+foreach kind [lsort [dict keys $kinds]] {
+  set count [dict get $kinds $kind]
+  set taken [expr {[dict exists $used_kinds $kind] ? [dict get $used_kinds $kind] : 0}]
+  line [format "%-24s %6d %6d %9d" $kind $count $taken [expr {$count - $taken}]]
+}
 line [format "spare flops of another size than %s %d %s" $::env(SPARE_FLOP_CELL) [llength $resized] \
   [expr {[llength $resized] ? "([join $resized {, }])" : ""}]]
 
@@ -275,9 +366,12 @@ dict for {prefix members} $clusters {
     set seen [expr {$pin eq "" ? {} : [lsort [lmap c [get_property $pin clocks] {get_name $c}]]}]
     set text [expr {[llength $seen] ? [join $seen ,] : "none"}]
     if {$seen eq [list $clock]} {
-      line [format "%-32s %-22s %-10s %s" $name [[$inst getMaster] getName] $text ok]
+      line [format "%-32s %-22s %-10s %s" $name [[$inst getMaster] getName] $text \
+        [expr {[dict exists $used $name] ? "ok, used" : "ok"}]]
       dict incr flop_counts $clock
-      dict lappend spots $clock [centre $inst]
+      if {![dict exists $used $name]} {
+        dict lappend spots $clock [centre $inst]
+      }
     } else {
       line [format "%-32s %-22s %-10s %s" $name [[$inst getMaster] getName] $text wrong]
       fail "$name is clocked by $text, not $clock"
@@ -327,7 +421,7 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 line ""
-line "registers farthest from a spare flop of their clock, Manhattan distance between cell centres"
+line "registers farthest from an unused spare flop of their clock, Manhattan distance between cell centres"
 line [format "%-16s %-9s %9s %10s  %s" unit clock registers "far (um)" register]
 set keys [lsort -command {apply {{a b} {
   set order [string compare [lindex $a 0] [lindex $b 0]]
