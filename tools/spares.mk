@@ -1,6 +1,12 @@
 spare_report = REPORT_MODE=func REPORT_CORNER=SS $(measure) scripts/spare_report.tcl
 
-.PHONY: spare-report spare-report-bad spare-picture
+# The metal-only fix lists the spares that it wired, and its layout's report reads that list.
+ifeq ($(LAYOUT_STAGE),metal_final)
+SPARE_USED_LIST ?= $(BUILD_DIR)/metal_edit/spares_used.tsv
+endif
+export SPARE_USED_LIST
+
+.PHONY: spare-report spare-report-bad spare-report-unlisted spare-picture
 
 # spare cells
 # The report reads the layout that LAYOUT_STAGE names, in the functional mode at the slow corner, and
@@ -21,6 +27,18 @@ spare-report-bad: $(REPORT_LAYOUT).odb
 	grep -E '^spare report: .* [1-9][0-9]* failures' $(REPORT_DIR)/spare_bad/spare_report.log
 	grep -E '^  FAIL $(SPARE_FAULT_FLOP) is clocked by $(SPARE_FAULT_CLOCK),' $(REPORT_DIR)/spare_bad/spare_report.log
 	@echo "spare report bad input: rejected"
+
+# A spare whose input has left the low tie, and which the list of spares used leaves out, must fail the
+# report. On the fixed layout the list loses its first cell, elsewhere SPARE_REWIRE moves a pin in the session.
+SPARE_REWIRE ?=
+spare-report-unlisted: $(REPORT_LAYOUT).odb
+	mkdir -p $(REPORT_DIR)/spare_unlisted
+	if [ -n "$(SPARE_USED_LIST)" ]; then sed 2d $(SPARE_USED_LIST); else printf 'cell\tmaster\tuse\n'; fi \
+	  > $(REPORT_DIR)/spare_unlisted/spares_used.tsv
+	! SPARE_USED_LIST=$(abspath $(REPORT_DIR))/spare_unlisted/spares_used.tsv SPARE_REWIRE="$(SPARE_REWIRE)" \
+	  SPARE_REPORT_DIR=$(abspath $(REPORT_DIR))/spare_unlisted $(spare_report) > $(REPORT_DIR)/spare_unlisted/spare_report.log 2>&1
+	grep -E '^  FAIL .* and the cell is not in the list of spares used$$' $(REPORT_DIR)/spare_unlisted/spare_report.log
+	@echo "spare report unlisted spare: rejected"
 
 # The script draws the layout with the spare cells highlighted, and writes the frames around the clusters and
 # the legend as drawings, which go over the picture and below it.
