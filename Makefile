@@ -171,3 +171,19 @@ compatibility: $(RELEASE_1_2_DIR)/dme_top.def $(FINAL).def
 	signoff run signoff/dme_compatibility.toml --only frozen
 	python3 scripts/check_floorplan.py $(BUILD)/place/$(DESIGN_TOP).def --netlist $(SYNTH_DIR)/$(DESIGN_TOP).v --settings flow/config.mk \
 	  --macros-of $(RELEASE_1_2_DIR)/dme_top.def
+
+# masks of the metal-only fix
+# The release 2.0 and 2.1 streams are compared layer by layer. The fix may change M1 to M4 and V1 to V3,
+# and a run that allows M1 alone must fail on it.
+MASK_ALLOW = M1,V1,M2,V2,M3,V3,M4
+mask_compare = $(PYTHON_EXE) scripts/mask_compare.py --before $(FINAL).gds --after $(METAL_FINAL).gds --top $(DESIGN_TOP) \
+  --names $(PLATFORM_DIR)/KLayout/asap7.lyp
+.PHONY: mask-compare mask-compare-bad
+
+mask-compare: $(FINAL).gds $(METAL_FINAL).gds
+	$(mask_compare) --allow $(MASK_ALLOW) --output $(BUILD)/metal_final/masks.txt
+
+mask-compare-bad: $(FINAL).gds $(METAL_FINAL).gds
+	! $(mask_compare) --allow M1 --output $(BUILD)/metal_final/masks_bad.txt > $(BUILD)/metal_final/masks_bad.log 2>&1
+	grep -E '^  FAIL masks outside M1 changed' $(BUILD)/metal_final/masks_bad.log
+	@echo "mask compare bad input: rejected"
