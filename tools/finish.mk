@@ -138,13 +138,15 @@ hold-buffers: $(REPORT_LAYOUT).odb
 finish-reports: clock-report crossing-report
 
 # sign-off from a clean checkout
-# The layout is built to GDS with its pictures, the sign-off command runs, then the layout scripts on the final
-# layout, whose views are handed off. Every check and script runs, and the target fails at the end if any
-# of them failed. The run writes its figures to runs/signoff.csv, which is committed with the run's record.
-# The functional ECO stages of tools/patch.mk are not part of it.
+# The release 2.0 base is built to GDS with its pictures, the sign-off command runs on it, then the layout
+# scripts on its final layout. The metal-only fix of release 2.1 follows on that database with its own
+# sign-off and scripts, and its views are handed off. Every check and script runs, and the target fails at
+# the end if any of them failed. The run writes the figures of both configurations to runs/signoff.csv,
+# which is committed with the run's record. The functional ECO stages of tools/patch.mk are not part of it.
 SIGNOFF_FLAGS ?= --record -j 8
 signoff:
-	$(MAKE) clean clean-finish clean-handoff
+	$(MAKE) clean clean-finish clean-handoff clean-metal
+	rm -rf $(PATCH_SOURCE) $(BUILD)/patch_synth
 	$(MAKE) gds route-picture unit-picture
 	status=0; \
 	signoff run signoff/dme.toml $(SIGNOFF_FLAGS) || status=1; \
@@ -157,6 +159,11 @@ signoff:
 	$(MAKE) reference-check reference-check-bad || status=1; \
 	$(MAKE) spare-report spare-picture || status=1; \
 	$(MAKE) -j 4 align-four-state align-four-state-netlist ALIGN_NETLIST=$(FINAL).v || status=1; \
+	$(MAKE) metal-keep-base || status=1; \
+	$(MAKE) metal-source metal-synth || status=1; \
+	$(MAKE) metal-gds metal-picture || status=1; \
+	signoff run signoff/dme-eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) metal-scripts || status=1; \
 	exit $$status
 
 clean-finish:

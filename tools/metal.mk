@@ -84,6 +84,57 @@ metal-picture: $(METAL_FINAL).odb
 	$(draw) eco/metal_picture.tcl > $(BUILD)/metal_final/picture.log 2>&1 || (tail -20 $(BUILD)/metal_final/picture.log; exit 1)
 	@echo "metal picture: $(METAL_FINAL)_fix.png"
 
+# layout scripts on the fixed layout
+# The release 2.0 run has written its own reports in build/final, its hand-off views in build/handoff and its
+# chain lengths in build/scan_check. The hand-off LEF and port list, and the chain lengths, are kept
+# before the fixed layout's runs take those folders, and must come out the same.
+METAL_STAGE = LAYOUT_STAGE=metal_final
+METAL_SEQUENCE_REGISTER = $$(awk -F'\t' '$$3 == "sequence register" {print $$1}' $(BUILD)/metal_edit/spares_used.tsv)
+METAL_SOURCES = RTL_FILES="$(PATCH_RTL_FILES)"
+METAL_KEPT = $(BUILD)/metal_final/release_2_0
+
+.PHONY: metal-scripts metal-keep-base metal-handoff-compare metal-chain-compare
+
+metal-keep-base:
+	rm -rf $(METAL_KEPT)
+	mkdir -p $(METAL_KEPT)
+	cp $(HANDOFF)/$(DESIGN_TOP).lef $(METAL_KEPT)/
+	grep -E '^ *(input|output|inout) ' $(HANDOFF)/$(DESIGN_TOP).v > $(METAL_KEPT)/ports.txt
+	cp $(SCAN_CHECK_DIR)/lengths.txt $(METAL_KEPT)/chain_lengths.txt
+
+metal-handoff-compare:
+	grep -E '^ *(input|output|inout) ' $(HANDOFF)/$(DESIGN_TOP).v > $(BUILD)/metal_final/ports.txt
+	diff $(METAL_KEPT)/ports.txt $(BUILD)/metal_final/ports.txt
+	diff $(METAL_KEPT)/$(DESIGN_TOP).lef $(HANDOFF)/$(DESIGN_TOP).lef
+	@echo "hand-off LEF and port list: equal to release 2.0's"
+
+metal-chain-compare:
+	diff $(METAL_KEPT)/chain_lengths.txt $(SCAN_CHECK_DIR)/lengths.txt
+	@echo "scan chains: lengths and inversions equal to release 2.0's"
+
+metal-scripts:
+	status=0; \
+	$(MAKE) $(METAL_STAGE) clock-report || status=1; \
+	$(MAKE) $(METAL_STAGE) crossing-report CROSSING_NAMED="$(METAL_SEQUENCE_REGISTER) u_report.buffer_data[23]*" || status=1; \
+	$(MAKE) $(METAL_STAGE) handoff || status=1; \
+	$(MAKE) metal-handoff-compare || status=1; \
+	$(MAKE) $(METAL_STAGE) hold-buffers || status=1; \
+	$(MAKE) $(METAL_STAGE) vt-share || status=1; \
+	$(MAKE) $(METAL_STAGE) scan-check CHECK_NETLIST=$(METAL_FINAL).v || status=1; \
+	$(MAKE) metal-chain-compare || status=1; \
+	$(MAKE) $(METAL_STAGE) xcheck CHECK_NETLIST=$(METAL_FINAL).v $(METAL_SOURCES) || status=1; \
+	$(MAKE) $(METAL_STAGE) spare-report spare-report-unlisted spare-picture || status=1; \
+	$(MAKE) metal-slacks || status=1; \
+	$(MAKE) mask-compare mask-compare-bad || status=1; \
+	$(MAKE) -j 4 align-four-state align-four-state-netlist ALIGN_NETLIST=$(METAL_FINAL).v $(METAL_SOURCES) \
+	  ALIGN_MODEL=$(abspath $(PATCH_SOURCE))/model/dme_model.sv ALIGN_BENCH=$(abspath $(PATCH_SOURCE))/tests/align/dme_align_tb.sv \
+	  || status=1; \
+	$(MAKE) -j 4 sequence-four-state sequence-four-state-netlist SEQUENCE_RTL="$(PATCH_RTL_FILES)" \
+	  SEQUENCE_BENCH=$(abspath $(PATCH_SOURCE))/tests/sequence/dme_sequence_tb.sv SEQUENCE_NETLIST=$(METAL_FINAL).v || status=1; \
+	$(MAKE) -j 4 sequence-base-bad sequence-base-netlist-bad SEQUENCE_BENCH=$(abspath $(PATCH_SOURCE))/tests/sequence/dme_sequence_tb.sv \
+	  SEQUENCE_BASE_NETLIST=$(FINAL).v || status=1; \
+	exit $$status
+
 clean-metal:
 	rm -rf $(addprefix $(BUILD)/metal_,edit route final)
 	rm -f $(addprefix $(STAMP_DIR)/metal_,edit route final gds)
