@@ -149,6 +149,7 @@ include tools/reference.mk
 include tools/patch.mk
 include tools/align.mk
 include tools/spares.mk
+include tools/sequence.mk
 include tools/metal.mk
 
 # compatibility with release 1.2
