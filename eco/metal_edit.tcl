@@ -127,7 +127,6 @@ set reset_inverter [spare $prefix INVx1_ASAP7_75t_L 1]
 set toggle [spare $prefix XOR2x1_ASAP7_75t_L 0]
 set next [spare $prefix NOR2x1_ASAP7_75t_L 0]
 set header_gate [spare $prefix AO22x1_ASAP7_75t_L 0]
-set high [spare $prefix $::env(TIE_HIGH_CELL) 0]
 set low_net [$block findNet ${prefix}_low]
 
 # report unit's reset
@@ -192,7 +191,7 @@ if {$bit_slack - $detour_cost < $worst_slack} {
 
 # rewiring
 # The spare gates, ties and low nets carry dont_touch. Clear it on what the fix edits, and set it again.
-set used [list $flop $true_inverter $toggle $next $header_gate $high]
+set used [list $flop $true_inverter $toggle $next $header_gate]
 if {!$reset_active_high} {
   lappend used $reset_inverter
 }
@@ -239,13 +238,12 @@ wire $next Y $sequence_next
 wire $flop D $sequence_next
 
 # bit 23 of the header word
-# D23 = old D23 OR (load AND sequence), with the high tie on the AO22's second A input.
+# D23 = old D23 OR (load AND sequence). Both A inputs of the AO22 take the old D23, which leaves the high
+# tie unused: the sign-off command counts a tie that had no connection in release 2.0 as an added cell.
 set old_net [[$bit_register findITerm D] getNet]
-set sequence_high [new_net header_sequence_high]
 set bit_net [new_net header_bit_23]
-wire $high H $sequence_high
 wire $header_gate A1 $old_net
-wire $header_gate A2 $sequence_high
+wire $header_gate A2 $old_net
 wire $header_gate B1 [$block findNet $load]
 wire $header_gate B2 $sequence_true
 wire $header_gate Y $bit_net
@@ -263,7 +261,7 @@ $low_net setDoNotTouch 1
 # branch to its new pins.
 set changes [open $edit_dir/changed_nets.tsv w]
 puts $changes "net\tchange"
-foreach net [list $sequence_true $sequence_toggle $sequence_next $sequence_high $bit_net] {
+foreach net [list $sequence_true $sequence_toggle $sequence_next $bit_net] {
   puts $changes "[$net getName]\tnew"
 }
 if {!$reset_active_high} {
@@ -273,7 +271,7 @@ foreach net [list $old_net $low_net] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  puts $changes "[$net getName]\tpin removed"
+  puts $changes "[$net getName]\tpins moved"
 }
 foreach net [list $shift_net [$block findNet $load] $reset_net] {
   puts $changes "[$net getName]\ttapped"
@@ -284,7 +282,7 @@ close $changes
 set list_file [open $edit_dir/spares_used.tsv w]
 puts $list_file "cell\tmaster\tuse"
 foreach {inst use} [list $flop "sequence register" $true_inverter "true output" $toggle "toggle" \
-  $next "next state with reset" $header_gate "bit 23 of the header word" $high "high tie"] {
+  $next "next state with reset" $header_gate "bit 23 of the header word"] {
   puts $list_file "[$inst getName]\t[[$inst getMaster] getName]\t$use"
 }
 if {!$reset_active_high} {
