@@ -330,3 +330,90 @@ the spares were laid out. The runs named in the last column are recorded in
      - the frozen check of ports, pins, pin order and outline against the
        release 1.2 final DEF, the macro places compared by the floorplan
        check, and the integration notes
+
+Release 2.1 findings
+--------------------
+
+Release 2.1 adds the report sequence bit as a metal-only ECO on the release
+2.0 database (plan, Release 2.1). One review of the planned change, from the
+requirements, the plan with its release 2.1 section and the 2.0 records,
+gave the findings below, and the plan was changed as stated before the fix
+was made. The runs named in the last column are recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The reference-write bench checks each header against its own
+       constant, and every run requests reports after one reset, so its
+       second report fails on the patched RTL and netlists. The four-state
+       align runs take the committed 2.0 model, whose histogram header then
+       differs from the 2.1 netlist's.
+     - serious
+     - The patch gives the reference-write bench the bit, and every align
+       run, the four-state ones included, takes the patched model.
+     - the bench and gatesim checks of ``dme-eco`` with all four benches on
+       the patched RTL and the 2.1 netlist, and the four-state align and
+       sequence runs on both, in the release run S21
+   * - M2
+     - The spare gates, ties and low nets carry dont_touch, so the database
+       refuses the first cut from the low tie, and with dont_touch cleared
+       the spare report fails every used cell and rewired pin.
+     - serious
+     - The ECO stage clears dont_touch only on what it edits and sets it
+       again, and writes the list of spares used. The spare report judges
+       the rest as before and lists the used ones and what remains.
+     - ``make spare-report`` of the 2.1 layout, its failure on a used spare
+       left out of the list (``make spare-report-unlisted``, on the 2.1
+       layout in S21 and on the global placement in CI)
+   * - M3
+     - The reset is a ``clk_ref`` register and the AO22 ends every path into
+       bit 23, the status word from ``clk_ref`` and the RSSI and RSRP data on
+       ``clk_div2`` among them. These are crossings with one ``clk_ref``
+       period, and a miss found after the fix has no metal-only cure.
+     - serious
+     - The stage reads the 2.0 slacks into bit 23 and at the reset leaf
+       first, takes the AO22 from the cluster nearest the bit-23 register
+       and stops for the push-register fallback where the slack is short.
+       The crossing report names the new endpoints.
+     - the slack record before and after (``make metal-slacks``) and the
+       named rows of the crossing report on the 2.1 layout, in S21
+   * - M4
+     - Changed nets routed as special nets are not routed, the router moves
+       ordinary neighbours whatever their wire type, and a whole existing
+       net rerouted on M1 to M4 loses its shapes above V3.
+     - serious
+     - Every unchanged net is held as a special net with its shapes in a
+       scratch session, the changed nets are routed as ordinary nets on M2
+       to M4, and a tapped net keeps its wiring and gets only its new
+       branch.
+     - ``[frozen]`` of ``dme-eco`` with ``base_layers`` and every layer
+       above V3 held, and its nets rerouted figure, in X5, X6 and S21
+   * - M5
+     - The load condition is a four-input AND of QN-only registers unless
+       the netlist holds it as one net, and the reset may exist only as an
+       active-low net, so the gate count depends on the netlist.
+     - minor
+     - The stage reads the polarities from the netlist: the load is one
+       AND3 net there and the nearest reset net is active low, which takes
+       one more inverter.
+     - the list of spares used and the changed nets of the edit, in S21
+   * - M6
+     - The 2.0 flow lays only filler cells, which ``base_layers`` holds, and
+       holding V4 to M7 alone left V7 to M9 unchecked.
+     - minor
+     - The ECO lays no fill again, and every layer above V3 is held.
+     - ``[frozen]`` of ``dme-eco``, in X5, X6 and S21
+   * - M7
+     - The sign-off record holds release 1.2's ``dme-eco`` rows, so a
+       ``--release`` run of 2.1 before a new record compares with 1.2.
+     - minor
+     - The release run records both configurations before the
+       ``--release`` runs.
+     - the sign-off record of S21, then S22 and S23

@@ -274,6 +274,21 @@ later fix cuts a spare's inputs from its tie and wires it in, so it changes
 only the metal and via masks. The spare flops shift with their chains like
 every other flop, and stay in the chain whether a fix uses them or not.
 
+Release 2.1
+-----------
+
+Release 2.1 replaces release 2.0 with the report sequence bit in header bit
+``[23]`` and the carrier field in ``[22:16]`` (interface specification,
+Reports). The fix is made in metal alone on the 2.0 database with five spare
+gates and one spare ``clk_div4`` flop, and changes the M1 to M4 and V1 to V3
+masks only. The pins, outline, obstruction and chain lengths are those of
+release 2.0, and the hand-off LEF and port list equal 2.0's
+(``make metal-handoff-compare``). The GDS, netlist, parasitics, resolved
+constraints and timing views come from the 2.1 database, so the top re-times
+with the 2.1 views. The used spare flop stays in its chain at its place, so
+the chains keep their lengths and inversions, but it now holds the sequence
+bit, and the test patterns need the 2.1 netlist.
+
 Known limits
 ------------
 

@@ -968,6 +968,169 @@ other crossing. The ECO stage repairs a crossing that still misses hold on
 extracted wires, in the functional mode at FF. The hold-buffer report of the
 final layout gives each class beside release 1.2.
 
+Release 2.1: report sequence bit, a metal-only ECO
+--------------------------------------------------
+
+Release 2.1 adds a sequence bit to every report header and makes the change
+in metal alone, on the release 2.0 database, with its spare cells. No cell is
+added, removed, resized or moved, and every layer above V3 stays as it is, so
+no base mask changes. The header's bit ``[23]`` is 0 in the first report
+after reset and toggles with every later report, and the carrier field
+shrinks to ``[22:16]`` (interface specification, Reports).
+
+Source
+~~~~~~
+
+The change is one register of the report unit, ``header_sequence`` on
+``clk_div4``. It toggles when a header is loaded into the word buffer, only a
+reset clears it, and it is the header's bit 23, which is 0 in release 2.0.
+It is carried as ``eco/sequence.patch`` on the 2.0 sources by the release
+1.2 patch rules (``make metal-source``), so the 2.0 base rebuilds from the
+same committed files and the next base layout rolls it in. The patch also
+gives the model the bit, and the reference-write bench, which checks each
+header against its own constant, the same bit (M1). It adds the sequence
+bench (``tests/sequence``), written from the interface specification alone.
+Its four runs send reports of all four kinds with unknown kinds between
+them, back to back behind a stalled outbound channel, around counters clears
+and through resets in mid-run, and check every header word in full. The
+locked bench compares whole headers with the model and runs unchanged.
+
+Gate mapping
+~~~~~~~~~~~~
+
+The fix takes its cells from cluster ``spare_x11_y4``, the cluster nearest
+the bit-23 register ``u_report.buffer_data[23]``, whose ``clk_div4`` flop
+stands 12.9 um from it. ``eco/metal_edit.tcl`` finds every object by query.
+The kit's scan flop has QN alone, so the true levels of ``report_busy`` and
+``header_due`` are the inverters on their QN nets and an empty buffer is the
+AND2 of both count bits' QN. The netlist holds the header load, the AND3 of
+those three, as one net, ``_060503_``, which the fix taps. The report unit's
+reset leaves the clock block on the QN of the ``clk_ref`` register
+``reset_div4`` and is buffered on to its loads. The fix taps ``_033113_``,
+the net of that tree nearest the spare flop, which is active low, so one
+more inverter gives the reset of the plan's next-state function
+D = NOR(reset, XOR(QN, load)).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare cell
+     - Use
+     - Inputs
+     - Output net
+   * - ``spare_x11_y4_flop_clk_div4``
+     - sequence register
+     - D from ``header_sequence_next``, clock, SI and SE as laid
+     - QN, its chain link, also to the fix
+   * - ``spare_x11_y4_invx1_7``
+     - reset polarity
+     - ``_033113_``
+     - ``header_sequence_reset``
+   * - ``spare_x11_y4_xor2x1_12``
+     - toggle
+     - QN, ``_060503_``
+     - ``header_sequence_toggle``
+   * - ``spare_x11_y4_nor2x1_4``
+     - next state with reset
+     - ``header_sequence_reset``, ``header_sequence_toggle``
+     - ``header_sequence_next``
+   * - ``spare_x11_y4_invx1_6``
+     - true output
+     - QN
+     - ``header_sequence_true``
+   * - ``spare_x11_y4_ao22x1_10``
+     - bit 23 of the header word
+     - old D23 ``_102488_`` on both A inputs, ``_060503_`` with the true output
+     - ``header_bit_23``, to the D pin of ``u_report.buffer_data[23]``
+
+The fix takes five gates and one flop. The plan put the cluster's high tie
+on the AO22's second A input. The sign-off command counts that tie, which
+has no connection at all in the release 2.0 netlist, as an added cell once
+it drives a net, so both A inputs take the old D23 instead, which gives the
+same function with no tie. The edit clears dont_touch only on the
+cells and low net that it rewires and sets it again, and writes the list of
+spares used, which the spare report reads (M2). The spare flop keeps its
+clock leaf, scan input and scan enable, so the chains keep their lengths and
+inversions.
+
+Timing of the fix
+~~~~~~~~~~~~~~~~~
+
+The reset leg from ``clk_ref`` and every path into bit 23 from ``clk_ref``
+and ``clk_div2`` are crossings with one ``clk_ref`` period. The edit reads
+the release 2.0 slacks first, from the 2.0 parasitics (M3). It stops for the
+plan's fallback at the push register if bit 23 has less than 60 ps above the
+design's worst setup slack, the AO22's delay and its detour to the cluster
+and back. The slacks on the changed paths, before the fix on the 2.0 layout
+and after it on the 2.1 layout, are in the release record. No setup or hold
+repair was needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point, functional mode
+     - Setup at SS before
+     - Hold at FF before
+   * - D of bit 23 of the report buffer
+     - +509.3 ps
+     - +44.9 ps
+   * - through the reset net ``_033113_``
+     - +458.6 ps
+     - +93.2 ps
+   * - through the header load ``_060503_``
+     - +2,982.4 ps
+     - +86.0 ps
+   * - whole design
+     - +55.8 ps
+     - +5.2 ps
+
+Routing and masks
+~~~~~~~~~~~~~~~~~
+
+The router would move neighbours of the changed nets and the clock trunks,
+whatever their wire type (M4). ``eco/metal_route.tcl`` therefore routes in a
+scratch session read from the edited DEF and never saved. It makes every
+unchanged net special, with each of its wire boxes and vias as a box of a
+special wire, and routes the changed nets on M2 to M4, with M1 for the ways
+into pins. A new net and a net that lost a pin are routed whole. A tapped
+net keeps its wires, which the router loads as sound, and gets only the
+branch to its new pins. The session checks that no changed net has moved on
+a layer above V3. ``eco/metal_splice.py`` replaces the changed nets' entries
+of the edited DEF by the routed ones, and ``eco/metal_final.tcl`` reads the
+spliced DEF into a fresh database, since an incremental read takes no wires,
+and sets dont_touch again from the edit's list. It lays no fill, so the base
+layers stay those of release 2.0 (M6), and it stops on any wiring fault.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Changed net
+     - Change
+   * - ``header_sequence_true``, ``header_sequence_toggle``,
+       ``header_sequence_next``, ``header_sequence_reset``, ``header_bit_23``
+     - new, routed whole
+   * - ``_102488_``, ``spare_x11_y4_low``
+     - pins moved or removed, routed whole
+   * - ``spare_x11_y4_flop_clk_div4_shift``, ``_060503_``, ``_033113_``
+     - tapped, the new branch routed
+
+The fix changes 10 nets. A comparison of the release 2.0 and 2.1 streams
+layer by layer (``make mask-compare``, ``scripts/mask_compare.py``) lists
+the masks that change, M1 to M4 and V1 to V3, as the plan expects, with no
+placed cell other than a via differing.
+
+Sign-off of the fix
+~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` rebuilds the 2.0 base, signs it off with ``dme``, runs the
+fix and signs the 2.1 layout off with ``dme-eco``. That configuration takes
+the locked limits, the patched sources and their resynthesised netlist for
+``equiv`` and ``rtl``, the four benches, and ``[frozen]`` against the 2.0
+final DEF with ports, pins, pin order, outline, ``base_layers`` and
+``clock_tree`` kept and every layer above V3 held. Its goals are 0 cells
+added, removed, resized and moved, and at most 25 nets rerouted. The release
+run records both configurations before the ``--release`` runs (M7).
+
 Verification
 ------------
 
@@ -981,6 +1144,9 @@ while jobs run on that cell and checks that each job used the whole old or
 the whole new word (P1). A third bench (``tests/align``) sends align packets
 and checks each restart edge from the ports (E1, E4). Its seven runs also go
 through the four-state simulator on the RTL and on the final netlist
-(``make align-four-state``, ``make align-four-state-netlist``). The sign-off
-command runs the three benches on the RTL and on the netlists, coverage and mutants, and judges equivalence, crossings,
-timing in both modes at SS and FF, the layout, the grid and the decks.
+(``make align-four-state``, ``make align-four-state-netlist``). Release 2.1
+adds the sequence bench of its patch, whose four runs go through the
+four-state simulator too (``make sequence-four-state``). The sign-off
+command runs the benches on the RTL and on the netlists, coverage and
+mutants, and judges equivalence, crossings, timing in both modes at SS and
+FF, the layout, the grid and the decks.
