@@ -102,11 +102,18 @@ metal-keep-base:
 	grep -E '^ *(input|output|inout) ' $(HANDOFF)/$(DESIGN_TOP).v > $(METAL_KEPT)/ports.txt
 	cp $(SCAN_CHECK_DIR)/lengths.txt $(METAL_KEPT)/chain_lengths.txt
 
+# The abstract writer orders its pins as the database holds them, which the DEF read of the fixed layout
+# changes, so the LEF is compared pin by pin. One obstruction rectangle moved must fail the comparison.
 metal-handoff-compare:
 	grep -E '^ *(input|output|inout) ' $(HANDOFF)/$(DESIGN_TOP).v > $(BUILD)/metal_final/ports.txt
 	diff $(METAL_KEPT)/ports.txt $(BUILD)/metal_final/ports.txt
-	diff $(METAL_KEPT)/$(DESIGN_TOP).lef $(HANDOFF)/$(DESIGN_TOP).lef
-	@echo "hand-off LEF and port list: equal to release 2.0's"
+	python3 scripts/lef_compare.py $(METAL_KEPT)/$(DESIGN_TOP).lef $(HANDOFF)/$(DESIGN_TOP).lef
+	awk '/^  OBS/ {obstruction = 1} obstruction && /RECT/ && !moved {sub(/RECT  /, "RECT  9"); moved = 1} {print}' \
+	  $(HANDOFF)/$(DESIGN_TOP).lef > $(BUILD)/metal_final/moved_obstruction.lef
+	! python3 scripts/lef_compare.py $(METAL_KEPT)/$(DESIGN_TOP).lef $(BUILD)/metal_final/moved_obstruction.lef \
+	  > $(BUILD)/metal_final/lef_compare_bad.log
+	grep -q '^fault: OBS differs' $(BUILD)/metal_final/lef_compare_bad.log
+	@echo "hand-off LEF and port list: equal to release 2.0's, and a moved obstruction is rejected"
 
 metal-chain-compare:
 	diff $(METAL_KEPT)/chain_lengths.txt $(SCAN_CHECK_DIR)/lengths.txt

@@ -1,8 +1,9 @@
 spare_report = REPORT_MODE=func REPORT_CORNER=SS $(measure) scripts/spare_report.tcl
 
 # The metal-only fix lists the spares that it wired, and its layout's report reads that list.
+# A make above this one exports the list empty, so the fixed layout's list is set outright.
 ifeq ($(LAYOUT_STAGE),metal_final)
-SPARE_USED_LIST ?= $(BUILD_DIR)/metal_edit/spares_used.tsv
+SPARE_USED_LIST = $(BUILD_DIR)/metal_edit/spares_used.tsv
 endif
 export SPARE_USED_LIST
 
