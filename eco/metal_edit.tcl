@@ -290,6 +290,16 @@ if {!$reset_active_high} {
 }
 close $list_file
 
+# routing layers of the design
+# The DEF carries no routing layers of the design, which the hand-off abstract reads, so the final stage
+# sets them again from this list.
+set list_file [open $edit_dir/routing_layers.tsv w]
+puts $list_file "setting\tlevel"
+foreach setting {MinRoutingLayer MaxRoutingLayer MinLayerForClock MaxLayerForClock} {
+  puts $list_file "$setting\t[$block get$setting]"
+}
+close $list_file
+
 # dont_touch is not part of the DEF, so the final stage sets it again from this list.
 set list_file [open $edit_dir/dont_touch.tsv w]
 puts $list_file "kind\tname"

@@ -30,6 +30,16 @@ while {[gets $file line] >= 0} {
 close $file
 puts "metal final: dont_touch on $held cells and nets"
 
+# routing layers as release 2.0 set them
+set file [open $::env(BUILD_DIR)/metal_edit/routing_layers.tsv]
+gets $file
+while {[gets $file line] >= 0} {
+  lassign [split $line \t] setting level
+  $block set$setting $level
+}
+close $file
+puts "metal final: routing layers M[$block getMinRoutingLayer] to M[$block getMaxRoutingLayer], clocks M[$block getMinLayerForClock] to M[$block getMaxLayerForClock]"
+
 set ::clock_tree_built 1
 read_tree_constraints
 
