@@ -188,3 +188,10 @@ mask-compare-bad: $(FINAL).gds $(METAL_FINAL).gds
 	! $(mask_compare) --allow M1 --output $(BUILD)/metal_final/masks_bad.txt > $(BUILD)/metal_final/masks_bad.log 2>&1
 	grep -E '^  FAIL masks outside M1 changed' $(BUILD)/metal_final/masks_bad.log
 	@echo "mask compare bad input: rejected"
+
+# The committed pictures of release 2.1 are its routed layout, reduced, and the fix's cells and wires.
+.PHONY: record-fix-pictures
+record-fix-pictures:
+	$(MAKE) metal-route-picture metal-picture
+	convert $(METAL_FINAL).png -resize 480x480 -colors 64 runs/routed_2_1.png
+	convert $(METAL_FINAL)_fix.png -colors 64 runs/fix_2_1.png

@@ -46,11 +46,9 @@ foreach net $nets {
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Misc/Instances/Names" visible false
+gui::set_display_controls "Misc/Instances/Pins" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Misc/Background" color #404040
-foreach layer {M1 M2 M3 M4} {
-  gui::set_display_controls "Layers/$layer" visible true
-}
 
 # area around the fix
 set boxes [lmap name [concat $cells [list $bit_register]] {[$block findInst $name] getBBox}]
