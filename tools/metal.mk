@@ -7,7 +7,8 @@ METAL_PATCH = eco/sequence.patch
 METAL_FINAL = $(BUILD)/metal_final/$(DESIGN_TOP)
 METAL_SETTINGS = $(LAYOUT_SETTINGS) LEF_FILES TIE_HIGH_CELL
 
-.PHONY: metal-source metal-synth metal-edit metal-route metal-final metal-gds metal-slacks metal-picture clean-metal
+.PHONY: metal-source metal-synth metal-edit metal-route metal-final metal-gds metal-slacks metal-picture metal-route-picture \
+  clean-metal
 
 metal-source:
 	$(MAKE) patch-source PATCH=$(METAL_PATCH)
@@ -141,6 +142,11 @@ metal-scripts:
 	$(MAKE) -j 4 sequence-base-bad sequence-base-netlist-bad SEQUENCE_BENCH=$(abspath $(PATCH_SOURCE))/tests/sequence/dme_sequence_tb.sv \
 	  SEQUENCE_BASE_NETLIST=$(FINAL).v || status=1; \
 	exit $$status
+
+# routed picture of the fixed layout, drawn by the release 1.1 script from the fix's folder
+metal-route-picture: $(METAL_FINAL).odb
+	LAYOUT_STAGE=metal_final $(draw) flow/route_picture.tcl > $(BUILD)/metal_final/route_picture.log 2>&1 \
+	  || (tail -20 $(BUILD)/metal_final/route_picture.log; exit 1)
 
 clean-metal:
 	rm -rf $(addprefix $(BUILD)/metal_,edit route final)
