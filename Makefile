@@ -195,3 +195,17 @@ record-fix-pictures:
 	$(MAKE) metal-route-picture metal-picture
 	convert $(METAL_FINAL).png -resize 480x480 -colors 64 runs/routed_2_1.png
 	convert $(METAL_FINAL)_fix.png -colors 64 runs/fix_2_1.png
+
+# The release 2.0 base that make signoff rebuilds must be the layout of run S18, whose final DEF's
+# checksum is committed in runs/. A DEF with one coordinate changed must fail the comparison.
+base_checksum = test "$$(sha256sum < $(1) | cut -d' ' -f1)" = "$$(cut -d' ' -f1 runs/release_2_0_final_def.sha256)"
+.PHONY: base-checksum base-checksum-bad
+base-checksum: $(FINAL).def
+	$(call base_checksum,$(FINAL).def)
+	@echo "release 2.0 base: final DEF equal to run S18's by checksum"
+
+base-checksum-bad: $(FINAL).def
+	sed '0,/^DIEAREA/s/( 0 0 )/( 0 1 )/' $(FINAL).def > $(BUILD)/final/changed.def
+	! $(call base_checksum,$(BUILD)/final/changed.def)
+	rm $(BUILD)/final/changed.def
+	@echo "release 2.0 base checksum bad input: rejected"
