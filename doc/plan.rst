@@ -1119,6 +1119,18 @@ layer by layer (``make mask-compare``, ``scripts/mask_compare.py``) lists
 the masks that change, M1 to M4 and V1 to V3, as the plan expects, with no
 placed cell other than a via differing.
 
+Spares after the fix
+~~~~~~~~~~~~~~~~~~~~
+
+Cluster ``spare_x11_y4`` keeps its BUFx4f, four NAND2, one NOR2, two
+inverters, one AO22, both ties and its ``clk_ref`` and ``clk_div2`` flops,
+and the other 89 clusters are whole. The spare report lists the used cells
+and what remains of each kind and clock, and measures the distances from
+the unused spare flops only. The ``clk_div4`` registers of the report unit
+and the parser around the used cluster are now up to 24.3 um from an unused
+``clk_div4`` flop, so a later fix there takes a flop from a cluster further
+off.
+
 Sign-off of the fix
 ~~~~~~~~~~~~~~~~~~~
 

@@ -126,3 +126,15 @@ What was run
 Coverage was not run again. The bench cannot see the three clocks, so it
 checks the edge count and not that the clocks rise together at the release.
 The RTL sets that by holding the release for count 3 of the divider.
+
+Release 2.1 patched sources
+---------------------------
+
+The ``dme-eco`` run of S21 drew its mutants from the patched sources of
+release 2.1. It caught 29 of 30 over all modules and 18 of 20 in control
+logic, one of them proved equivalent, and the survivors are 14, 92 and 97
+above, whose proofs stand unchanged. The draw put one mutant in the report
+unit, on the push register's reset, which was caught, and none in the
+sequence register or the header's bit 23, so the mutant check says nothing
+about the new logic. The sequence bench's rejection of the release 2.0 RTL
+and netlist is what shows that the benches see the bit.

@@ -450,10 +450,43 @@ the placed standard cells without taps and macros.
      - 0
      - 38,509
      - 116,722
+   * - X5 to X7, layout checks of the release 2.1 fix
+     - ``release_2_1.rst``
+     - X5 goals failed on one cell added (the high tie), X6 and X7 passed
+     - +55.8 (flow, func)
+     - 0
+     - +5.2 (flow, FF)
+     - 0
+     - 0
+     - 38,509
+     - 116,722
+   * - S21, ``make signoff`` of release 2.1
+     - ``release_2_1.rst``
+     - SIGNOFF PASS for ``dme`` and ``dme-eco``, every script passed
+     - +61.7 (func)
+     - 0
+     - +4.7 (func and shift, FF)
+     - 0
+     - 0
+     - 38,509
+     - 116,722
+   * - S22 and S23, ``--release`` runs of release 2.1
+     - ``release_2_1.rst``
+     - SIGNOFF PASS for both under the release bars, record included
+     - +61.7 (func)
+     - 0
+     - +4.7 (func and shift, FF)
+     - 0
+     - 0
+     - 38,509
+     - 116,722
 
 The lane count at first synthesis is in ``lane_count.rst``.
-``signoff.csv`` holds the figures of run S18, written by the sign-off
-command's ``--record``. ``routed_2_0.png``, ``units_2_0.png`` and
+``signoff.csv`` holds the figures of run S21 for ``dme`` and ``dme-eco``,
+written by the sign-off command's ``--record``; its ``dme`` rows equal those
+of S18. ``routed_2_1.png`` and ``fix_2_1.png`` are pictures of S21's fixed
+layout, drawn by ``make record-fix-pictures``' scripts at the commit after
+the release commit, which hides the layers in the fix picture. ``routed_2_0.png``, ``units_2_0.png`` and
 ``spares_2_0.png`` are the pictures of S18's final layout, written by
 ``make record-release-pictures``. ``routed_1_2.png`` and ``units_1_2.png`` are the
 pictures of the release 1.2 layout, which S11 and S12 built byte for byte.

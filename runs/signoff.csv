@@ -24,16 +24,16 @@ dme-eco,bench_taps_per_lane_cycle_one_carrier,15.687
 dme-eco,bench_taps_per_lane_cycle_one_carrier_steady,16.023
 dme-eco,bench_taps_per_lane_cycle_two_carriers,15.851
 dme-eco,bench_taps_per_lane_cycle_two_carriers_steady,16.012
-dme-eco,cell_area_um2,19433.9
+dme-eco,cell_area_um2,19735.6
 dme-eco,core_area_um2,38508.6
 dme-eco,die_area_um2,39361
 dme-eco,excepted_endpoints,4
 dme-eco,exceptions,6
-dme-eco,hold_slack_ns,0.006811
+dme-eco,hold_slack_ns,0.004676
 dme-eco,max_delays_ns,0.9042
 dme-eco,period_ns,0.9042
-dme-eco,power_mw,142.46
-dme-eco,setup_slack_ns,0.060825
-dme-eco,synth_cells,100834
-dme-eco,timed_endpoints,115563
-dme-eco,wire_length_um,855002
+dme-eco,power_mw,142.996
+dme-eco,setup_slack_ns,0.061691
+dme-eco,synth_cells,100670
+dme-eco,timed_endpoints,116105
+dme-eco,wire_length_um,869265
