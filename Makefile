@@ -152,26 +152,33 @@ include tools/spares.mk
 include tools/sequence.mk
 include tools/metal.mk
 
-# compatibility with release 1.2
-# The release 1.2 final DEF is built from its release commit in a folder of its own, as make signoff built it
-# there. The sign-off command's frozen check then compares ports, pins, pin order and outline with the final
-# layout, and the floorplan check the macro places.
-RELEASE_1_2 = 9613375
-RELEASE_1_2_DIR = $(BUILD)/release_1_2
+# compatibility with release 2.1
+# The release 2.1 final DEF and hand-off LEF are built from its release commit in a folder of their own, as
+# make signoff built them there. The sign-off command's frozen check then compares ports, pins, pin order and
+# outline with the final layout, the floorplan check the macro places, and the LEF comparison every pin and
+# the obstruction.
+RELEASE_2_1 = 00fb578
+RELEASE_2_1_DIR = $(BUILD)/release_2_1
 
-$(RELEASE_1_2_DIR)/dme_top.def:
-	rm -rf $(RELEASE_1_2_DIR)
-	mkdir -p $(RELEASE_1_2_DIR)/source
-	git archive $(RELEASE_1_2) | tar -x -C $(RELEASE_1_2_DIR)/source
-	$(MAKE) -C $(RELEASE_1_2_DIR)/source patch-final BUILD=$(abspath $(RELEASE_1_2_DIR))/build \
-	  > $(RELEASE_1_2_DIR)/build.log 2>&1 || (tail -20 $(RELEASE_1_2_DIR)/build.log; exit 1)
-	cp $(RELEASE_1_2_DIR)/build/patch_final/$(DESIGN_TOP).def $@
+$(RELEASE_2_1_DIR)/dme_top.def:
+	rm -rf $(RELEASE_2_1_DIR)
+	mkdir -p $(RELEASE_2_1_DIR)/source
+	git archive $(RELEASE_2_1) | tar -x -C $(RELEASE_2_1_DIR)/source
+	$(MAKE) -C $(RELEASE_2_1_DIR)/source metal-final BUILD=$(abspath $(RELEASE_2_1_DIR))/build \
+	  > $(RELEASE_2_1_DIR)/build.log 2>&1 || (tail -20 $(RELEASE_2_1_DIR)/build.log; exit 1)
+	$(call base_checksum,$(RELEASE_2_1_DIR)/build/final/$(DESIGN_TOP).def)
+	$(MAKE) -C $(RELEASE_2_1_DIR)/source handoff LAYOUT_STAGE=metal_final BUILD=$(abspath $(RELEASE_2_1_DIR))/build \
+	  >> $(RELEASE_2_1_DIR)/build.log 2>&1 || (tail -20 $(RELEASE_2_1_DIR)/build.log; exit 1)
+	cp $(RELEASE_2_1_DIR)/build/handoff/$(DESIGN_TOP).lef $(RELEASE_2_1_DIR)/
+	cp $(RELEASE_2_1_DIR)/build/metal_final/$(DESIGN_TOP).def $@
 
 # Macros keep their floorplan places to the end, so the placed DEF stands for the final one there.
-compatibility: $(RELEASE_1_2_DIR)/dme_top.def $(FINAL).def
+compatibility: $(RELEASE_2_1_DIR)/dme_top.def $(FINAL).def $(HANDOFF)/$(DESIGN_TOP).lef
 	signoff run signoff/dme_compatibility.toml --only frozen
 	python3 scripts/check_floorplan.py $(BUILD)/place/$(DESIGN_TOP).def --netlist $(SYNTH_DIR)/$(DESIGN_TOP).v --settings flow/config.mk \
-	  --macros-of $(RELEASE_1_2_DIR)/dme_top.def
+	  --macros-of $(RELEASE_2_1_DIR)/dme_top.def
+	python3 scripts/lef_compare.py $(RELEASE_2_1_DIR)/$(DESIGN_TOP).lef $(HANDOFF)/$(DESIGN_TOP).lef
+	@echo "hand-off LEF: every pin and the obstruction equal to release 2.1's"
 
 # masks of the metal-only fix
 # The release 2.0 and 2.1 streams are compared layer by layer. The fix may change M1 to M4 and V1 to V3,
@@ -196,16 +203,32 @@ record-fix-pictures:
 	convert $(METAL_FINAL).png -resize 480x480 -colors 64 runs/routed_2_1.png
 	convert $(METAL_FINAL)_fix.png -colors 64 runs/fix_2_1.png
 
-# The release 2.0 base that make signoff rebuilds must be the layout of run S18, whose final DEF's
-# checksum is committed in runs/. A DEF with one coordinate changed must fail the comparison.
+# The release 2.0 base under release 2.1 must be the layout of run S18, whose final DEF's checksum is
+# committed in runs/.
 base_checksum = test "$$(sha256sum < $(1) | cut -d' ' -f1)" = "$$(cut -d' ' -f1 runs/release_2_0_final_def.sha256)"
-.PHONY: base-checksum base-checksum-bad
-base-checksum: $(FINAL).def
-	$(call base_checksum,$(FINAL).def)
-	@echo "release 2.0 base: final DEF equal to run S18's by checksum"
 
-base-checksum-bad: $(FINAL).def
-	sed '0,/^DIEAREA/s/( 0 0 )/( 0 1 )/' $(FINAL).def > $(BUILD)/final/changed.def
-	! $(call base_checksum,$(BUILD)/final/changed.def)
-	rm $(BUILD)/final/changed.def
-	@echo "release 2.0 base checksum bad input: rejected"
+# roll-in of the release 2.1 patch
+# The release 2.1 sources are taken from its release commit and patched as its sign-off patched them. The
+# rolled-in sources, model and benches must equal that copy file for file, and a copy with one line of the
+# report unit changed must fail the comparison.
+ROLL_IN_DIR = $(BUILD)/roll_in
+ROLL_IN_FILES = design.json rtl model tb tests/reference tests/align tests/sequence
+.PHONY: roll-in-check roll-in-check-bad
+
+$(ROLL_IN_DIR)/design.json:
+	rm -rf $(ROLL_IN_DIR)
+	mkdir -p $(ROLL_IN_DIR)
+	git archive $(RELEASE_2_1) design.json rtl model tb tests eco/sequence.patch | tar -x -C $(ROLL_IN_DIR)
+	patch -p1 --forward --no-backup-if-mismatch -d $(ROLL_IN_DIR) < $(ROLL_IN_DIR)/eco/sequence.patch
+
+roll-in-check: $(ROLL_IN_DIR)/design.json
+	for file in $(ROLL_IN_FILES); do diff -r $(ROLL_IN_DIR)/$$file $$file || exit 1; done
+	@echo "roll-in: $(ROLL_IN_FILES) equal to the patched copy of release 2.1"
+
+roll-in-check-bad: $(ROLL_IN_DIR)/design.json
+	rm -rf $(ROLL_IN_DIR)_bad
+	cp -r $(ROLL_IN_DIR) $(ROLL_IN_DIR)_bad
+	sed -i '0,/header_sequence/s/header_sequence/header_sequence_changed/' $(ROLL_IN_DIR)_bad/rtl/dme_report.sv
+	! diff -r $(ROLL_IN_DIR)_bad/rtl rtl > $(ROLL_IN_DIR)_bad/diff.log
+	grep -q header_sequence_changed $(ROLL_IN_DIR)_bad/diff.log
+	@echo "roll-in check bad input: rejected"

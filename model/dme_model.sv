@@ -363,6 +363,7 @@ package dme_model;
     int run_length[SUBBAND_COUNT];
     longint unsigned histogram[SUBBAND_COUNT][2][BIN_COUNT];
     bit histogram_known;
+    bit header_sequence;
 
     // counters
     longint unsigned dropped_samples;
@@ -415,6 +416,7 @@ package dme_model;
         run_length[s] = 0;
       end
       histogram_known = 0;
+      header_sequence = 0;
       dropped_samples = 0;
       unknown_packets = 0;
       malformed_packets = 0;
@@ -865,13 +867,18 @@ package dme_model;
       return report;
     endfunction
 
+    // Each report sent carries the sequence bit in header bit 23, and the next one its complement.
     function dme_report make_report(int kind, int c);
+      dme_report report;
       case (kind)
-        KIND_RSRP: return rsrp_report(c);
-        KIND_HISTOGRAM: return histogram_report();
-        KIND_RSSI: return rssi_report();
-        default: return status_report();
+        KIND_RSRP: report = rsrp_report(c);
+        KIND_HISTOGRAM: report = histogram_report();
+        KIND_RSSI: report = rssi_report();
+        default: report = status_report();
       endcase
+      report.words[0][23] = header_sequence;
+      header_sequence = ~header_sequence;
+      return report;
     endfunction
 
     // packets, one word at a time; a report request returns what it must send

@@ -52,6 +52,7 @@ module dme_report
   logic [15:0] length;
   logic        last_entry;
   logic [31:0] header;
+  logic        header_sequence;
   logic [31:0] status_word;
 
   logic [63:0] buffer_data;
@@ -88,7 +89,8 @@ module dme_report
 
   assign last_entry = index == last_index;
   assign header[31:24] = REPORT_HEADER_BASE + {6'b0, kind};
-  assign header[23:16] = (kind == REPORT_RSRP[1:0]) ? {6'b0, carrier} : 8'h00;
+  assign header[23] = header_sequence;
+  assign header[22:16] = (kind == REPORT_RSRP[1:0]) ? {5'b0, carrier} : 7'h00;
   assign header[15:0] = length;
 
   // status words
@@ -152,6 +154,16 @@ module dme_report
           report_busy <= 1'b0;
         end
       end
+    end
+  end
+
+  // header sequence bit
+  // Only a reset clears the bit, so a counters clear leaves it as it is.
+  always_ff @(posedge clk_div4) begin
+    if (rst_div4) begin
+      header_sequence <= 1'b0;
+    end else if (load_header) begin
+      header_sequence <= ~header_sequence;
     end
   end
 

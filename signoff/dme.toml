@@ -31,3 +31,13 @@ files = ["tb/models/fakeregfile_128x64.v", "tb/models/fakeram7_256x32.v", "tb/mo
          "model/dme_model.sv", "tests/align/dme_align_tb.sv"]
 plusargs = ["+test=phases", "+test=masks", "+test=pairs", "+test=neighbours", "+test=first_edge",
             "+test=queued", "+test=workload"]
+
+# report sequence bit
+# The fourth bench sends reports of every kind and an unknown kind from the interface specification alone,
+# back to back behind a stalled outbound channel, around counters clears and through resets in mid-run,
+# and checks every header in full.
+[[extra_bench]]
+top = "dme_sequence_tb"
+files = ["tb/models/fakeregfile_128x64.v", "tb/models/fakeram7_256x32.v", "tb/models/synchronizer_flop.sv",
+         "tests/sequence/dme_sequence_tb.sv"]
+plusargs = ["+test=kinds", "+test=stalled", "+test=clear", "+test=reset"]

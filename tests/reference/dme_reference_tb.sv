@@ -97,6 +97,7 @@ module dme_reference_tb;
   longint sample_start = -1;
   longint write_cycle = -1;
   logic [31:0] write_header = '0;
+  logic        header_sequence = 1'b0;
   logic [31:0] write_data = '0;
   bit write_sent = 1'b0;
 
@@ -439,9 +440,10 @@ module dme_reference_tb;
       end
     end
     header = outbound.pop_front();
-    if (header !== {8'hA0 + 8'(kind), 8'h00, 16'(length)}) begin
+    if (header !== {8'hA0 + 8'(kind), header_sequence, 7'h00, 16'(length)}) begin
       fail($sformatf("report kind %0d: header %h", kind, header));
     end
+    header_sequence = ~header_sequence;
     payload.delete();
     for (int k = 0; k < length; k++) begin
       payload.push_back(outbound.pop_front());
@@ -458,6 +460,7 @@ module dme_reference_tb;
   task automatic reset_block();
     longint deadline;
     rst_n = 1'b0;
+    header_sequence = 1'b0;
     repeat (8) @(negedge clk_ref);
     rst_n = 1'b1;
     deadline = cycle + 200;
