@@ -3,7 +3,8 @@ REPORT_THREADS ?= 4
 STREAM = klayout
 measure = $(LAYOUT) -threads $(REPORT_THREADS) -exit
 FINISH_INPUTS = $(STAGE_INPUTS) flow/corners.tcl flow/check_supply.tcl flow/report_timing.tcl
-FINISH_SETTINGS = $(LAYOUT_SETTINGS) ROUTE_THREADS DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+FINISH_SETTINGS = $(LAYOUT_SETTINGS) ROUTE_THREADS DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_SETUP_MARGIN \
+  ROUTE_SETUP_MARGIN SETUP_FLOOR ROUTE_HOLD_ERROR ROUTE_PORT_HOLD_MARGIN HOLD_MARGIN ECO_MARGINS SETUP_TARGET
 FINAL = $(BUILD)/final/$(DESIGN_TOP)
 export LAYOUT_STAGE ?= final
 export CROSSING_NAMED
@@ -11,7 +12,7 @@ REPORT_DIR = $(BUILD)/$(LAYOUT_STAGE)
 REPORT_LAYOUT = $(REPORT_DIR)/$(DESIGN_TOP)
 
 .PHONY: cts route eco final gds route-picture unit-picture clock-report crossing-report crossing-report-bad \
-  hold-buffers finish-reports signoff clean-finish
+  finish-reports signoff clean-finish
 
 cts: $(BUILD)/cts/$(DESIGN_TOP).odb
 route: $(BUILD)/route/$(DESIGN_TOP).odb
@@ -30,7 +31,7 @@ $(BUILD)/cts/$(DESIGN_TOP).odb: $(STAMP_DIR)/cts
 	grep -h "memory clock" $(@D)/cts.log | sort -n -k5 | sed -n '1p;$$p'
 	cat $(@D)/timing.rpt
 
-$(STAMP_DIR)/route: $(BUILD)/cts/$(DESIGN_TOP).odb $(FINISH_INPUTS) flow/route.tcl FORCE
+$(STAMP_DIR)/route: $(BUILD)/cts/$(DESIGN_TOP).odb $(FINISH_INPUTS) flow/route.tcl flow/port_buffers.tcl FORCE
 	$(call stamp,$(FINISH_SETTINGS))
 
 $(BUILD)/route/$(DESIGN_TOP).odb: $(STAMP_DIR)/route
@@ -38,15 +39,30 @@ $(BUILD)/route/$(DESIGN_TOP).odb: $(STAMP_DIR)/route
 	$(call lay_out,$(ROUTE_THREADS)) flow/route.tcl > $(@D)/route.log 2>&1 || (tail -30 $(@D)/route.log; exit 1)
 	cat $(@D)/global_timing.rpt
 
-$(STAMP_DIR)/eco: $(BUILD)/route/$(DESIGN_TOP).odb $(FINISH_INPUTS) $(wildcard $(dir $(SDC_FILE))dme_func.sdc) \
-  flow/eco.tcl FORCE
+$(STAMP_DIR)/eco: $(BUILD)/route/$(DESIGN_TOP).odb $(FINISH_INPUTS) $(wildcard $(dir $(SDC_FILE))dme_*.sdc) \
+  flow/eco.tcl flow/eco_setup.tcl FORCE
 	$(call stamp,$(FINISH_SETTINGS))
 
+# Hold rounds on extracted wires, one for each margin of ECO_MARGINS, the functional mode at FF then
+# shift, each with edits followed by a setup session in the functional mode at SS.
+ECO_ROUNDS = $(shell seq $(words $(ECO_MARGINS)))
 $(BUILD)/eco/$(DESIGN_TOP).odb: $(STAMP_DIR)/eco
 	mkdir -p $(@D)
-	$(call lay_out,$(ROUTE_THREADS)) flow/eco.tcl > $(@D)/eco.log 2>&1 || (tail -30 $(@D)/eco.log; exit 1)
-	grep -h "^routed:" $(@D)/eco.log
-	cat $(@D)/hold.rpt
+	rm -f $(@D)/*
+	cp $(BUILD)/route/$(DESIGN_TOP).odb $(BUILD)/route/$(DESIGN_TOP).def $(@D)/
+	for round in $(ECO_ROUNDS); do for mode in func shift; do \
+	  export ECO_MODE=$$mode ECO_ROUND=$$round; \
+	  $(call lay_out,$(ROUTE_THREADS)) flow/eco.tcl > $(@D)/eco_$${mode}_$$round.log 2>&1 \
+	    || { tail -30 $(@D)/eco_$${mode}_$$round.log; exit 1; }; \
+	  grep -h "^routed:" $(@D)/eco_$${mode}_$$round.log; \
+	  if [ -s $(@D)/new_cells_$${mode}_$$round.txt ]; then \
+	    $(call lay_out,$(REPORT_THREADS)) flow/eco_setup.tcl > $(@D)/eco_setup_$${mode}_$$round.log 2>&1 \
+	      || { grep -h "^eco setup" $(@D)/eco_setup_$${mode}_$$round.log; tail -5 $(@D)/eco_setup_$${mode}_$$round.log; exit 1; }; \
+	    grep -h "^eco setup" $(@D)/eco_setup_$${mode}_$$round.log; \
+	  fi; \
+	done; done
+	touch $@
+	cat $(@D)/hold_*.rpt
 
 $(STAMP_DIR)/final: $(BUILD)/eco/$(DESIGN_TOP).odb $(FINISH_INPUTS) flow/finish.tcl FORCE
 	$(call stamp,$(FINISH_SETTINGS))
@@ -123,49 +139,44 @@ crossing-report-bad: $(REPORT_LAYOUT).odb
 	grep -E '^crossing report: [0-9]+ failures' $(REPORT_DIR)/crossing_bad/report.log
 	@echo "crossing report bad input: rejected"
 
-# hold buffers by endpoint, mode, corner and place
-hold-buffers: $(REPORT_LAYOUT).odb
-	rm -f $(REPORT_DIR)/hold_buffers_*.tsv $(REPORT_DIR)/hold_buffers.txt; \
-	status=0; \
-	for mode in func shift; do for corner in SS FF; do \
-	  REPORT_MODE=$$mode REPORT_CORNER=$$corner $(measure) scripts/hold_buffers.tcl \
-	    > $(REPORT_DIR)/hold_buffers_$${mode}_$$corner.log 2>&1 || status=1; \
-	  grep -h "^hold buffers" $(REPORT_DIR)/hold_buffers_$${mode}_$$corner.log; \
-	done; done; \
-	python3 scripts/hold_buffers.py $(REPORT_DIR) > $(REPORT_DIR)/hold_buffers.log 2>&1 || status=1; \
-	grep -A20 "^Causes" $(REPORT_DIR)/hold_buffers.log || tail -5 $(REPORT_DIR)/hold_buffers.log; exit $$status
-
 finish-reports: clock-report crossing-report
 
 # sign-off from a clean checkout
-# The release 2.0 base is built to GDS with its pictures, the sign-off command runs on it, then the layout
-# scripts on its final layout. The metal-only fix of release 2.1 follows on that database with its own
-# sign-off and scripts, and its views are handed off. Every check and script runs, and the target fails at
-# the end if any of them failed. The run writes the figures of both configurations to runs/signoff.csv,
-# which is committed with the run's record. The functional ECO stages of tools/patch.mk are not part of it.
+# The base is built to GDS with its pictures, the sign-off command runs on it, then the layout scripts on its
+# final layout and the benches' four-state runs on its netlist. Every check and script runs, and the target
+# fails at the end if any of them failed. The run writes its figures to runs/signoff.csv, which is committed
+# with the run's record. The functional and metal-only ECO stages of tools/patch.mk and tools/metal.mk are
+# not part of it.
 SIGNOFF_FLAGS ?= --record -j 8
 signoff:
 	$(MAKE) clean clean-finish clean-handoff clean-metal
-	rm -rf $(PATCH_SOURCE) $(BUILD)/patch_synth
 	$(MAKE) gds route-picture unit-picture
 	status=0; \
 	signoff run signoff/dme.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) clock-report || status=1; \
-	$(MAKE) crossing-report CROSSING_NAMED='u_energy.align_restart*' || status=1; \
+	$(MAKE) crossing-report CROSSING_NAMED='u_energy.align_restart* u_report.header_sequence*' || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) hold-buffers || status=1; \
+	$(MAKE) hold-correlation SIGNOFF_TIMING=$(BUILD)/signoff/dme/timing || status=1; \
+	$(MAKE) hold-buffers-bad || status=1; \
 	$(MAKE) vt-share || status=1; \
 	$(MAKE) scan-check xcheck CHECK_NETLIST=$(FINAL).v || status=1; \
 	$(MAKE) reference-check reference-check-bad || status=1; \
-	$(MAKE) spare-report spare-picture || status=1; \
+	$(MAKE) spare-report || status=1; \
+	$(MAKE) spare-report-far spare-picture || status=1; \
 	$(MAKE) -j 4 align-four-state align-four-state-netlist ALIGN_NETLIST=$(FINAL).v || status=1; \
-	$(MAKE) metal-keep-base || status=1; \
-	$(MAKE) metal-source metal-synth || status=1; \
-	$(MAKE) metal-gds metal-picture || status=1; \
-	signoff run signoff/dme-eco.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) metal-scripts || status=1; \
+	$(MAKE) -j 4 sequence-four-state sequence-four-state-netlist SEQUENCE_NETLIST=$(FINAL).v || status=1; \
+	$(MAKE) -j 4 sequence-base-bad || status=1; \
 	exit $$status
 
 clean-finish:
 	rm -rf $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/final
 	rm -f $(addprefix $(STAMP_DIR)/,cts route eco final gds route_picture unit_picture)
+
+# setup paths in the functional mode at the slow corner: a slack histogram, the worst endpoints, and the
+# port path into out_space with the register paths behind it, cell by cell
+.PHONY: setup-trace
+setup-trace: $(REPORT_LAYOUT).odb
+	REPORT_CORNER=SS $(measure) scripts/setup_trace.tcl > $(REPORT_DIR)/setup_trace_SS.log 2>&1 \
+	  || (tail -5 $(REPORT_DIR)/setup_trace_SS.log; exit 1)
+	grep -h "^setup trace" $(REPORT_DIR)/setup_trace_SS.log

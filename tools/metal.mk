@@ -1,9 +1,12 @@
 # metal-only ECO
-# Release 2.1 adds the report sequence bit on the release 2.0 database with spare cells alone. The patch
-# in eco/ gives the patched copy of the sources and its synthesis, for the sign-off of the function. The
-# layout stages edit the final database, route the changed nets on M1 to M4 in a scratch session and
-# read the spliced DEF back. Each writes a folder of its own under build/metal_STAGE.
-METAL_PATCH = eco/sequence.patch
+# Release 2.1 last ran these stages, adding the report sequence bit on the release 2.0 database with spare
+# cells alone. The next metal fix starts from the final database of this base: name its patch on make's
+# command line, for example METAL_PATCH=eco/NAME.patch, and write its edit in eco/metal_edit.tcl, which
+# holds the sequence bit's edit. The patch gives the patched copy of the sources and its synthesis, for
+# the sign-off of the function. The layout stages edit the final database, route the changed nets on M1
+# to M4 in a scratch session and read the spliced DEF back. Each writes a folder of its own under
+# build/metal_STAGE.
+METAL_PATCH ?=
 METAL_FINAL = $(BUILD)/metal_final/$(DESIGN_TOP)
 METAL_SETTINGS = $(LAYOUT_SETTINGS) LEF_FILES TIE_HIGH_CELL
 
@@ -21,7 +24,7 @@ metal-route: $(BUILD)/metal_route/$(DESIGN_TOP).def
 metal-final: $(METAL_FINAL).odb
 metal-gds: $(METAL_FINAL).gds
 
-# edit of the release 2.0 database
+# edit of the base database
 $(STAMP_DIR)/metal_edit: $(FINAL).odb $(FINAL).spef eco/metal_edit.tcl flow/setup.tcl constraints/dme_func.sdc FORCE
 	$(call stamp,$(METAL_SETTINGS))
 
@@ -71,7 +74,7 @@ $(METAL_FINAL).gds: $(STAMP_DIR)/metal_gds
 	  -rd out_file=$(abspath $@) -r $(FLOW_HOME)/util/def2stream.py > $(@D)/stream.log 2>&1 \
 	  || (tail -20 $(@D)/stream.log; rm -f $@; exit 1)
 
-# slacks on the changed paths, before the fix on the release 2.0 layout and after it, at both corners
+# slacks on the changed paths, before the fix on the base layout and after it, at both corners
 metal-slacks: $(METAL_FINAL).odb
 	status=0; \
 	for stage in final metal_final; do for corner in SS FF; do \
@@ -86,13 +89,13 @@ metal-picture: $(METAL_FINAL).odb
 	@echo "metal picture: $(METAL_FINAL)_fix.png"
 
 # layout scripts on the fixed layout
-# The release 2.0 run has written its own reports in build/final, its hand-off views in build/handoff and its
+# The base run has written its own reports in build/final, its hand-off views in build/handoff and its
 # chain lengths in build/scan_check. The hand-off LEF and port list, and the chain lengths, are kept
 # before the fixed layout's runs take those folders, and must come out the same.
 METAL_STAGE = LAYOUT_STAGE=metal_final
 METAL_SEQUENCE_REGISTER = $$(awk -F'\t' '$$3 == "sequence register" {print $$1}' $(BUILD)/metal_edit/spares_used.tsv)
 METAL_SOURCES = RTL_FILES="$(PATCH_RTL_FILES)"
-METAL_KEPT = $(BUILD)/metal_final/release_2_0
+METAL_KEPT = $(BUILD)/metal_final/base
 
 .PHONY: metal-scripts metal-keep-base metal-handoff-compare metal-chain-compare
 
@@ -114,11 +117,11 @@ metal-handoff-compare:
 	! python3 scripts/lef_compare.py $(METAL_KEPT)/$(DESIGN_TOP).lef $(BUILD)/metal_final/moved_obstruction.lef \
 	  > $(BUILD)/metal_final/lef_compare_bad.log
 	grep -q '^fault: OBS differs' $(BUILD)/metal_final/lef_compare_bad.log
-	@echo "hand-off LEF and port list: equal to release 2.0's, and a moved obstruction is rejected"
+	@echo "hand-off LEF and port list: equal to the base's, and a moved obstruction is rejected"
 
 metal-chain-compare:
 	diff $(METAL_KEPT)/chain_lengths.txt $(SCAN_CHECK_DIR)/lengths.txt
-	@echo "scan chains: lengths and inversions equal to release 2.0's"
+	@echo "scan chains: lengths and inversions equal to the base's"
 
 metal-scripts:
 	status=0; \

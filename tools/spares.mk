@@ -7,11 +7,12 @@ SPARE_USED_LIST = $(BUILD_DIR)/metal_edit/spares_used.tsv
 endif
 export SPARE_USED_LIST
 
-.PHONY: spare-report spare-report-bad spare-report-unlisted spare-picture
+.PHONY: spare-report spare-report-bad spare-report-far spare-report-unlisted spare-picture
 
 # spare cells
 # The report reads the layout that LAYOUT_STAGE names, in the functional mode at the slow corner, and
-# prints all but its list of spare flops.
+# prints all but its list of spare flops. It fails on a register farther from an unused spare flop of its
+# clock than SPARE_DISTANCE, in um between cell centres, whose default the report holds.
 spare-report: $(REPORT_LAYOUT).odb
 	rm -f $(REPORT_DIR)/spare_report.txt
 	$(spare_report) > $(REPORT_DIR)/spare_report.log 2>&1; status=$$?; \
@@ -28,6 +29,18 @@ spare-report-bad: $(REPORT_LAYOUT).odb
 	grep -E '^spare report: .* [1-9][0-9]* failures' $(REPORT_DIR)/spare_bad/spare_report.log
 	grep -E '^  FAIL $(SPARE_FAULT_FLOP) is clocked by $(SPARE_FAULT_CLOCK),' $(REPORT_DIR)/spare_bad/spare_report.log
 	@echo "spare report bad input: rejected"
+
+# A distance limit of half the spare pitch, which no layout meets, must fail the report with its own verdict,
+# by name or by count. The report's own limit, SPARE_DISTANCE, is left to the caller.
+SPARE_FAR_DISTANCE ?= 10.0
+spare-report-far: $(REPORT_LAYOUT).odb
+	mkdir -p $(REPORT_DIR)/spare_far
+	! SPARE_DISTANCE=$(SPARE_FAR_DISTANCE) SPARE_REPORT_DIR=$(abspath $(REPORT_DIR))/spare_far \
+	  $(spare_report) > $(REPORT_DIR)/spare_far/spare_report.log 2>&1
+	grep -E '^spare report: .* [1-9][0-9]* failures' $(REPORT_DIR)/spare_far/spare_report.log
+	grep -E '^  FAIL .* over the limit of $(subst .,\.,$(SPARE_FAR_DISTANCE)) um' \
+	  $(REPORT_DIR)/spare_far/spare_report.log
+	@echo "spare report distance over the limit: rejected"
 
 # A spare whose input has left the low tie, and which the list of spares used leaves out, must fail the
 # report. On the fixed layout the list loses its first cell, elsewhere SPARE_REWIRE moves a pin in the session.
