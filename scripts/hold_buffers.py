@@ -1,7 +1,8 @@
-"""Break the hold buffers of a routed layout down by endpoint, mode, corner and region.
+"""Break the hold buffers of a routed layout down by endpoint, mode, corner and region, and judge them.
 
 Reads the hold_buffers_<mode>_<corner>.tsv files that scripts/hold_buffers.tcl writes, one session each, and
-writes hold_buffers.txt beside them.
+writes hold_buffers.txt beside them. Need is judged at the repair's hold margin, with the need at 0 ps beside
+it, and the report fails where the buffers in all or the share unneeded at the margin exceed their limits.
 """
 
 import argparse
@@ -14,7 +15,6 @@ SESSIONS = [("func", "SS"), ("func", "FF"), ("shift", "SS"), ("shift", "FF")]
 CLASSES = ["scan-stitch", "crossing", "memory input", "output port", "input port", "other"]
 NEAR_MACRO = 10.0
 MEMORY_LEAD = 40.0
-MARGINS = (0.0, 10.0)
 
 
 class Failure(Exception):
@@ -84,6 +84,10 @@ def macro_distance(x, y, macros):
 def median(values):
     values = [value for value in values if value is not None]
     return statistics.median(values) if values else None
+
+
+def ps(value):
+    return f"{value:g} ps"
 
 
 def show(value, digits=1):
@@ -207,9 +211,9 @@ def analyse(folder):
     for pin, entry in sinks.items():
         chain_sinks[chain_of[entry["buffers"][0]]].add(pin)
 
-    def misses(pin, key):
+    def misses(pin, key, margin=0.0):
         timing = sinks[pin]["timing"].get(key)
-        return timing is not None and timing["without"] < 0
+        return timing is not None and timing["without"] < margin
 
     # Buffers kept where each sink keeps the fewest of its last buffers that cover its need.
     def kept(margin, adjust=None):
@@ -245,16 +249,18 @@ def report(data):
     misses = data["misses"]
     near = data["near"]
     cell = data["cell"]
+    margin = data["margin"]
+    margins = (margin, 0.0)
     out = []
     chain_class = {root: buffer_class[root] for root in chain_buffers}
 
-    kept_now = {margin: kept(margin) for margin in MARGINS}
+    kept_now = {value: kept(value) for value in margins}
     data["kept_now"] = kept_now
 
-    # A buffer is needed in a session where a sink below it misses hold without its chain.
+    # A buffer is needed in a session where a sink below it keeps less than the margin without its chain.
     below = data["below"]
-    needed_in = {key: {name for name, pins in below.items() if any(misses(pin, key) for pin in pins)}
-                 for key in SESSIONS}
+    needed_in = {(key, value): {name for name, pins in below.items() if any(misses(pin, key, value) for pin in pins)}
+                 for key in SESSIONS for value in margins}
     summary = {}
     for name in classes:
         roots = [root for root, value in chain_class.items() if value == name]
@@ -263,9 +269,10 @@ def report(data):
         if not members and not pins:
             continue
         summary[name] = dict(roots=roots, members=members, pins=pins,
-                             needed_roots=[root for root in roots if any(b in needed_in[key] for key in SESSIONS
-                                                                         for b in chain_buffers[root])],
-                             kept={margin: [b for b in members if b in kept_now[margin]] for margin in MARGINS})
+                             needed_roots={value: [root for root in roots
+                                                   if any(b in needed_in[key, value] for key in SESSIONS
+                                                          for b in chain_buffers[root])] for value in margins},
+                             kept={value: [b for b in members if b in kept_now[value]] for value in margins})
     data["summary"] = summary
 
     out.append("Hold buffers of the layout, {} buffers in {} chains feeding {} sink pins".format(
@@ -273,9 +280,10 @@ def report(data):
     out.append("")
     out.append("Slack without a chain: the routed slack of the worst hold path through the sink, plus the change\n"
                "that removing every hold buffer makes to that path on placement estimates. A chain is needed in a\n"
-               "session where that slack is negative. A buffer takes the class of the sink below it with the least\n"
-               "slack without its chain, and a chain the class of its first buffer. Buffers needed: the fewest\n"
-               "last buffers of each path that cover its need in every session, at a margin of 0 or 10 ps.")
+               "session where that slack falls below the hold margin. A buffer takes the class of the sink below it\n"
+               "with the least slack without its chain, and a chain the class of its first buffer. Buffers needed:\n"
+               "the fewest last buffers of each path that cover its need in every session. Need is judged at the\n"
+               f"repair's hold margin of {ps(margin)}, with the need at 0 ps beside it.")
     out.append("")
 
     # classes
@@ -284,12 +292,15 @@ def report(data):
         worst = min((sinks[pin].get("worst", math.inf) for pin in entry["pins"]), default=math.inf)
         masters = collections.Counter(buffers[buffer]["master"].split("_")[0] for buffer in entry["members"])
         rows.append([name, len(entry["roots"]), len(entry["members"]), masters["BUFx2"], masters["BUFx4"],
-                     len(entry["pins"]), len(entry["needed_roots"]), len(entry["kept"][0.0]),
-                     len(entry["kept"][10.0]), show(worst if worst != math.inf else None)])
+                     len(entry["pins"]), len(entry["needed_roots"][margin]), len(entry["needed_roots"][0.0]),
+                     len(entry["kept"][margin]), len(entry["kept"][0.0]),
+                     len(entry["members"]) - len(entry["kept"][margin]), show(worst if worst != math.inf else None)])
     total = ["all", len(chain_buffers), len(buffers), sum(row[3] for row in rows), sum(row[4] for row in rows),
-             len(sinks), sum(row[6] for row in rows), len(kept_now[0.0]), len(kept_now[10.0]), ""]
-    out.append(table(["Class", "Chains", "Buffers", "BUFx2", "BUFx4", "Sinks", "Chains needed",
-                      "Needed at 0 ps", "Needed at 10 ps", "Worst without (ps)"], rows + [total]))
+             len(sinks), sum(row[6] for row in rows), sum(row[7] for row in rows), len(kept_now[margin]),
+             len(kept_now[0.0]), len(buffers) - len(kept_now[margin]), ""]
+    out.append(table(["Class", "Chains", "Buffers", "BUFx2", "BUFx4", "Sinks", f"Chains needed at {ps(margin)}",
+                      "Chains needed at 0 ps", f"Needed at {ps(margin)}", "Needed at 0 ps",
+                      f"Unneeded at {ps(margin)}", "Worst without (ps)"], rows + [total]))
     out.append("")
 
     # bypassed against subtracted
@@ -312,27 +323,31 @@ def report(data):
     out.append("")
 
     # class by mode, corner and region
-    out.append("Chains and buffers needed in each mode and corner, the buffers by place: within {:.0f} um of a\n"
-               "macro or not, and on a 4 x 4 grid of the die, each grid row from west to east, rows from north to\n"
-               "south. The rows 'all' count every chain and buffer of the class.".format(NEAR_MACRO))
+    out.append("Chains and buffers needed in each mode and corner at {}, with the buffers needed at 0 ps beside\n"
+               "them, the buffers by place: within {:.0f} um of a macro or not, and on a 4 x 4 grid of the die, each\n"
+               "grid row from west to east, rows from north to south. The rows 'all' count every chain and buffer\n"
+               "of the class.".format(ps(margin), NEAR_MACRO))
     out.append("")
     rows = []
     for name, entry in summary.items():
-        groups = [("all", "", entry["roots"], entry["members"], None)]
+        groups = [("all", "", entry["roots"], entry["members"], entry["members"], None)]
         for key in SESSIONS:
-            members = [b for b in entry["members"] if b in needed_in[key]]
-            roots = [root for root in entry["roots"] if any(b in needed_in[key] for b in chain_buffers[root])]
+            members = [b for b in entry["members"] if b in needed_in[key, margin]]
+            roots = [root for root in entry["roots"] if any(b in needed_in[key, margin] for b in chain_buffers[root])]
+            at_zero = [b for b in entry["members"] if b in needed_in[key, 0.0]]
             worst = [sinks[pin]["timing"][key]["without"] for pin in entry["pins"] if key in sinks[pin]["timing"]]
-            groups.append((key[0], key[1], roots, members, min(worst) if worst else None))
-        for mode, corner, roots, members, worst in groups:
+            groups.append((key[0], key[1], roots, members, at_zero, min(worst) if worst else None))
+        for mode, corner, roots, members, at_zero, worst in groups:
             grid = [[0] * 4 for _ in range(4)]
             for buffer in members:
                 row, column = cell[buffer]
                 grid[row][column] += 1
-            rows.append([name, mode, corner, len(roots), len(members), show(worst) if mode != "all" else "",
+            rows.append([name, mode, corner, len(roots), len(members), len(at_zero) if mode != "all" else "",
+                         show(worst) if mode != "all" else "",
                          sum(near[b] for b in members), sum(not near[b] for b in members)] +
                         [" ".join(f"{v:4d}" for v in grid[r]) for r in range(4)])
-    out.append(table(["Class", "Mode", "Corner", "Chains", "Buffers", "Worst without (ps)", "Near macros", "Away",
+    out.append(table(["Class", "Mode", "Corner", "Chains", "Buffers", "Buffers at 0 ps", "Worst without (ps)",
+                      "Near macros", "Away",
                       "North row", "Second row", "Third row", "South row"], rows))
     out.append("")
 
@@ -373,6 +388,7 @@ def link_rows(data, key):
 def scan_report(data):
     out = []
     sessions = SESSIONS
+    margin = data["margin"]
     links = {key: {row["endpoint"]: row for row in link_rows(data, key)} for key in sessions}
     functional = links[("func", "FF")]
 
@@ -391,7 +407,8 @@ def scan_report(data):
     members = collections.defaultdict(list)
     for endpoint in functional:
         members[group(endpoint)].append(endpoint)
-    kept_scan = data["kept_now"][0.0]
+    kept_scan = data["kept_now"][margin]
+    kept_zero = data["kept_now"][0.0]
     rows = []
     for name in order:
         endpoints = members[name]
@@ -400,22 +417,24 @@ def scan_report(data):
         shift_ss = [links[("shift", "SS")][e] for e in endpoints]
         shift_ff = [links[("shift", "FF")][e] for e in endpoints]
         chained = [e for e in endpoints if functional[e]["buffers"]]
-        needed = [e for e in endpoints if any(links[key][e]["without"] < 0 for key in sessions)]
+        needed = [e for e in endpoints if any(links[key][e]["without"] < margin for key in sessions)]
         rows.append([name, len(endpoints), len(chained), sum(functional[e]["buffers"] for e in endpoints),
                      len(needed), sum(1 for e in endpoints for b in functional[e]["chain"] if b in kept_scan),
-                     sum(1 for e in endpoints if links[("shift", "FF")][e]["without"] < 0),
-                     sum(1 for e in endpoints if links[("func", "FF")][e]["without"] < 0),
+                     sum(1 for e in endpoints for b in functional[e]["chain"] if b in kept_zero),
+                     sum(1 for e in endpoints if links[("shift", "FF")][e]["without"] < margin),
+                     sum(1 for e in endpoints if links[("func", "FF")][e]["without"] < margin),
                      show(median(functional[e]["flop_distance"] for e in endpoints)),
                      show(median(functional[e]["leaf_distance"] for e in endpoints)),
                      show(median(r["nominal"] for r in shift_ss)), show(median(r["timed"] for r in shift_ff)),
                      show(median(links[("shift", "FF")][e]["timed"] for e in needed)) if needed else "-"])
-    out.append("Scan links by the leaf buffers of their two flops. Distances are Manhattan, in um. Arrival\n"
-               "difference: capture less launch, midway between early and late, shift at SS. Timed skew: late\n"
-               "capture less early launch less the reconvergence credit, shift at FF.")
+    out.append("Scan links by the leaf buffers of their two flops. A link is needed where its slack without the\n"
+               f"chain falls below {ps(margin)} in some session. Distances are Manhattan, in um. Arrival difference:\n"
+               "capture less launch, midway between early and late, shift at SS. Timed skew: late capture less\n"
+               "early launch less the reconvergence credit, shift at FF.")
     out.append("")
-    out.append(table(["Link", "Links", "Chained", "Buffers", "Needed", "Buffers needed", "Need shift FF",
-                      "Need func FF", "Flop distance", "Leaf distance", "Arrival difference", "Timed skew",
-                      "Timed skew, needed"], rows))
+    out.append(table(["Link", "Links", "Chained", "Buffers", "Needed", f"Buffers needed at {ps(margin)}",
+                      "Buffers needed at 0 ps", "Need shift FF", "Need func FF", "Flop distance", "Leaf distance",
+                      "Arrival difference", "Timed skew", "Timed skew, needed"], rows))
     out.append("")
 
     # links of two leaves by how far apart the leaves are
@@ -426,15 +445,16 @@ def scan_report(data):
             endpoints = [e for e in members[name] if low <= (functional[e]["leaf_distance"] or 0) < high]
             if not endpoints:
                 continue
-            needed = [e for e in endpoints if any(links[key][e]["without"] < 0 for key in sessions)]
+            needed = [e for e in endpoints if any(links[key][e]["without"] < margin for key in sessions)]
             rows.append([name, f"{low}-{high}" if high != math.inf else f"over {low}", len(endpoints),
                          sum(1 for e in endpoints if functional[e]["buffers"]),
                          sum(functional[e]["buffers"] for e in endpoints), len(needed),
                          sum(1 for e in needed for b in functional[e]["chain"] if b in kept_scan),
+                         sum(1 for e in needed for b in functional[e]["chain"] if b in kept_zero),
                          show(median(functional[e]["parting_depth"] and float(functional[e]["parting_depth"])
                                      for e in endpoints), 0)])
-    out.append(table(["Link", "Leaf distance (um)", "Links", "Chained", "Buffers", "Needed", "Buffers needed",
-                      "Parting depth"], rows))
+    out.append(table(["Link", "Leaf distance (um)", "Links", "Chained", "Buffers", "Needed",
+                      f"Buffers needed at {ps(margin)}", "Buffers needed at 0 ps", "Parting depth"], rows))
     out.append("")
 
     # other stitchings
@@ -447,7 +467,8 @@ def scan_report(data):
             return 0.0
         if field == "present":
             return sum(functional[e]["buffers"] for e in endpoints) / len(endpoints)
-        return sum(1 for e in endpoints for b in functional[e]["chain"] if b in kept_scan) / len(endpoints)
+        kept = kept_scan if field == "needed" else kept_zero
+        return sum(1 for e in endpoints for b in functional[e]["chain"] if b in kept) / len(endpoints)
 
     leaves = {functional[e]["capture_leaf"] for e in functional}
     ports = len(members["from a scan input port"])
@@ -467,22 +488,24 @@ def scan_report(data):
                   "from a scan input port": ports}
         present = sum(count * rate(kind, "present") for kind, count in counts.items())
         needed = sum(count * rate(kind, "needed") for kind, count in counts.items())
+        needed_zero = sum(count * rate(kind, "needed at 0 ps") for kind, count in counts.items())
         projected[name] = (present, needed)
-        rows.append([name, inside, boundaries, between, ports, round(present), round(needed)])
+        rows.append([name, inside, boundaries, between, ports, round(present), round(needed), round(needed_zero)])
     out.append(table(["Stitching", "Links in a leaf", "Two leaves, one tree", "Two trees", "From a port",
-                      "Buffers at today's rate", "Buffers needed"], rows))
+                      "Buffers at today's rate", f"Buffers needed at {ps(margin)}", "Buffers needed at 0 ps"], rows))
     out.append("")
 
     # ordering by arrival
     # A needed link of two leaves whose slack without chain plus its arrival difference is positive would pass
     # if the capture flop were clocked no later than the launch flop.
     two_leaves = [e for name in ("two leaves of one tree", "two clock trees") for e in members[name]]
-    needed_links = [e for e in two_leaves if any(links[key][e]["without"] < 0 for key in sessions)]
+    needed_links = [e for e in two_leaves if any(links[key][e]["without"] < margin for key in sessions)]
     by_order = [e for e in needed_links
-                if all(links[key][e]["without"] + max(0.0, links[key][e]["nominal"] or 0.0) >= 0 for key in sessions)]
-    out.append(f"Needed links of two leaves: {len(needed_links)}. Of these, {len(by_order)} would pass with the "
-               "capture flop clocked no later than the launch flop (ordering by arrival); the rest fail on the "
-               "derated clock paths alone.")
+                if all(links[key][e]["without"] + max(0.0, links[key][e]["nominal"] or 0.0) >= margin
+                       for key in sessions)]
+    out.append(f"Needed links of two leaves at {ps(margin)}: {len(needed_links)}. Of these, {len(by_order)} would "
+               "keep the margin with the capture flop clocked no later than the launch flop (ordering by arrival); "
+               "the rest fall short on the derated clock paths alone.")
     out.append("")
     data["scan_summary"] = dict(members=members, needed_links=needed_links, by_order=by_order,
                                 projected=projected,
@@ -492,6 +515,8 @@ def scan_report(data):
 
 
 def memory_report(data):
+    margin = data["margin"]
+    margins = (margin, 0.0)
     out = []
     sinks = data["sinks"]
     sessions = data["sessions"]
@@ -528,8 +553,8 @@ def memory_report(data):
             return shift_for(pin, key)
         return 0.0
 
-    kept_before = {margin: data["kept"](margin) for margin in MARGINS}
-    kept_after = {margin: data["kept"](margin, adjust) for margin in MARGINS}
+    kept_before = {value: data["kept"](value) for value in margins}
+    kept_after = {value: data["kept"](value, adjust) for value in margins}
     rows = []
     by_pin = collections.defaultdict(list)
     for pin in memory_pins:
@@ -543,18 +568,20 @@ def memory_report(data):
         rows.append([memory_pin, pins[("func", "SS"), memory_pin][0],
                      show(lead.get((("func", "SS"), memory_pin))), show(lead.get((("func", "FF"), memory_pin))),
                      len(group), len(names),
-                     sum(1 for pin in group if any(data["misses"](pin, key) for key in SESSIONS)),
-                     len(names & kept_before[0.0]), show(median(differences)),
+                     sum(1 for pin in group if any(data["misses"](pin, key, margin) for key in SESSIONS)),
+                     len(names & kept_before[margin]), len(names & kept_before[0.0]), show(median(differences)),
                      show(shift_for(group[0], ("func", "SS"))),
-                     len(names & kept_before[0.0]) - len(names & kept_after[0.0]),
-                     len(names & kept_before[10.0]) - len(names & kept_after[10.0])])
+                     len(names & kept_before[margin]) - len(names & kept_after[margin]),
+                     len(names & kept_before[0.0]) - len(names & kept_after[0.0])])
     out.append("Memory inputs with chains, by memory clock pin. Lead: the clock's register mean less the pin's\n"
                "arrival. Arrival difference: memory pin less launching register, func at SS, median. Move: what\n"
                f"the pin would need at SS to lead by {MEMORY_LEAD:.0f} ps, scaled at FF by the registers' mean arrival.\n"
-               "A buffer on a chain that feeds several memory pins counts at each of them.")
+               f"Needed inputs keep less than {ps(margin)} without their chain in some session. A buffer on a chain\n"
+               "that feeds several memory pins counts at each of them.")
     out.append("")
     out.append(table(["Memory clock pin", "Clock", "Lead SS", "Lead FF", "Inputs", "Buffers", "Needed inputs",
-                      "Buffers needed", "Arrival difference", "Move SS", "Removed at 0 ps", "Removed at 10 ps"], rows))
+                      f"Buffers needed at {ps(margin)}", "Buffers needed at 0 ps", "Arrival difference", "Move SS",
+                      f"Removed at {ps(margin)}", "Removed at 0 ps"], rows))
     out.append("")
     worst_read = min(float(sessions[key]["memory_launch_worst"][0][0]) for key in SESSIONS)
     largest_move = max((shift_for(pin, key) for pin in memory_pins for key in SESSIONS), default=0.0)
@@ -563,46 +590,49 @@ def memory_report(data):
                f"largest move of {largest_move:.1f} ps, so an earlier memory clock adds no hold buffer there. "
                f"Setup at the memory inputs: worst slack {worst_setup:.1f} ps in any session, before the move.")
     out.append("")
-    removed = {margin: len(kept_before[margin]) - len(kept_after[margin]) for margin in MARGINS}
+    removed = {value: len(kept_before[value]) - len(kept_after[value]) for value in margins}
     names = {b for pin in memory_pins for b in sinks[pin]["buffers"]}
     data["memory_summary"] = dict(removed=removed, buffers=len(names),
-                                  needed={m: len(names & kept_before[m]) for m in MARGINS}, worst_read=worst_read,
+                                  needed={m: len(names & kept_before[m]) for m in margins}, worst_read=worst_read,
                                   inputs=len(memory_pins))
     return out
 
 
 def cause_report(data, kept_now):
-    sinks = data["sinks"]
     scan = data["scan_summary"]
     memory = data["memory_summary"]
     summary = data["summary"]
     chain_buffers = data["chain_buffers"]
-    chain_sinks = data["chain_sinks"]
     functional = scan["functional"]
     links = scan["links"]
+    margin = data["margin"]
     causes = []
 
-    # chains needed nowhere, by their least slack without the chain
-    spare = [root for root, names in chain_buffers.items() if not any(name in kept_now[0.0] for name in names)
-             and min(sinks[pin].get("worst", math.inf) for pin in chain_sinks[root]) >= 0]
-    margin = [root for root in spare if min(sinks[pin].get("worst", math.inf) for pin in chain_sinks[root]) < 10.0]
-    wider = [root for root in spare if root not in margin]
+    # chains by the margin that needs them
+    # The unneeded chains and the surplus on the needed ones add up to the buffers unneeded at the margin.
+    needed_roots = {root for root, names in chain_buffers.items() if any(name in kept_now[margin] for name in names)}
+    unneeded = [root for root in chain_buffers if root not in needed_roots]
+    called = [root for root in needed_roots if not any(name in kept_now[0.0] for name in chain_buffers[root])]
     count = lambda roots: sum(len(chain_buffers[root]) for root in roots)
-    causes.append((count(margin), f"chains that no mode or corner needs, whose sinks keep 0 to 10 ps without them "
-                                  f"(the flow's repair margins): {len(margin)} chains, {count(margin)} buffers"))
-    causes.append((count(wider), f"chains that no mode or corner needs, whose sinks keep 10 ps or more without them: "
-                                 f"{len(wider)} chains, {count(wider)} buffers"))
-    needed_roots = [root for root in chain_buffers if root not in spare]
-    surplus = sum(1 for root in needed_roots for name in chain_buffers[root] if name not in kept_now[0.0])
-    causes.append((surplus, f"buffers beyond the need on the {len(needed_roots)} needed chains: {surplus} buffers"))
+    called_kept = sum(1 for root in called for name in chain_buffers[root] if name in kept_now[margin])
+    causes.append((count(called), f"chains that the {ps(margin)} margin alone calls for, whose sinks keep 0 to "
+                                  f"{ps(margin)} without them: {len(called)} chains, {count(called)} buffers, "
+                                  f"{called_kept} needed"))
+    causes.append((count(unneeded), f"chains that no mode or corner needs at {ps(margin)}, whose sinks keep "
+                                    f"{ps(margin)} or more without them: {len(unneeded)} chains, "
+                                    f"{count(unneeded)} buffers"))
+    surplus = sum(1 for root in needed_roots for name in chain_buffers[root] if name not in kept_now[margin])
+    causes.append((surplus, f"buffers beyond the need at {ps(margin)} on the {len(needed_roots)} chains needed there: "
+                            f"{surplus} buffers"))
 
     def link_cause(endpoints, text):
         chained = [e for e in endpoints if functional[e]["buffers"]]
-        needed = [e for e in endpoints if any(links[key][e]["without"] < 0 for key in SESSIONS)]
+        needed = [e for e in endpoints if any(links[key][e]["without"] < margin for key in SESSIONS)]
         buffers = sum(functional[e]["buffers"] for e in endpoints)
-        kept = sum(1 for e in endpoints for name in functional[e]["chain"] if name in kept_now[0.0])
+        kept = sum(1 for e in endpoints for name in functional[e]["chain"] if name in kept_now[margin])
+        kept_zero = sum(1 for e in endpoints for name in functional[e]["chain"] if name in kept_now[0.0])
         causes.append((kept, f"{text}: {len(endpoints)} links, {len(chained)} chains, {buffers} buffers, "
-                             f"{len(needed)} chains and {kept} buffers needed"))
+                             f"{len(needed)} chains and {kept} buffers needed at {ps(margin)} ({kept_zero} at 0 ps)"))
 
     members = scan["members"]
     link_cause(members["two clock trees"], "scan links between flops of two clock trees, whose clock paths part "
@@ -621,14 +651,16 @@ def cause_report(data, kept_now):
         if name not in summary:
             continue
         entry = summary[name]
-        causes.append((len(entry["kept"][0.0]), f"{text}: {len(entry['roots'])} chains, {len(entry['members'])} "
-                                                 f"buffers, {len(entry['needed_roots'])} chains and "
-                                                 f"{len(entry['kept'][0.0])} buffers needed"))
-    causes.append((memory["needed"][0.0],
+        causes.append((len(entry["kept"][margin]), f"{text}: {len(entry['roots'])} chains, "
+                                                    f"{len(entry['members'])} buffers, "
+                                                    f"{len(entry['needed_roots'][margin])} chains and "
+                                                    f"{len(entry['kept'][margin])} buffers needed at {ps(margin)} "
+                                                    f"({len(entry['kept'][0.0])} at 0 ps)"))
+    causes.append((memory["needed"][margin],
                    f"memory inputs, behind the memories' 50 ps hold time: {memory['inputs']} sinks, "
-                   f"{memory['buffers']} buffers, {memory['needed'][0.0]} needed ({memory['needed'][10.0]} at 10 ps); "
-                   f"memory clock pins leading by {MEMORY_LEAD:.0f} ps would remove {memory['removed'][0.0]} "
-                   f"({memory['removed'][10.0]} at 10 ps)"))
+                   f"{memory['buffers']} buffers, {memory['needed'][margin]} needed at {ps(margin)} "
+                   f"({memory['needed'][0.0]} at 0 ps); memory clock pins leading by {MEMORY_LEAD:.0f} ps would "
+                   f"remove {memory['removed'][margin]} ({memory['removed'][0.0]} at 0 ps)"))
     out = ["Causes, by buffers (needed buffers where a cause is needed)", ""]
     for weight, text in sorted(causes, key=lambda cause: -cause[0]):
         out.append(f"- {text}")
@@ -640,6 +672,7 @@ def stage_report(data, stages):
     """Buffers by the repair stage that inserted them, told by their numbers, which the stages hand out in order."""
     buffers = data["buffers"]
     kept_now = data["kept_now"]
+    margin = data["margin"]
     counts = collections.defaultdict(lambda: collections.Counter())
     for name in buffers:
         index = int(name[len("hold"):])
@@ -651,13 +684,42 @@ def stage_report(data, stages):
             raise Failure(f"{name} comes before the first stage")
         counts[stage]["buffers"] += 1
         counts[stage][data["buffer_class"][name]] += 1
-        for margin in MARGINS:
-            counts[stage][margin] += name in kept_now[margin]
+        counts[stage]["needed"] += name in kept_now[margin]
+        counts[stage]["needed at 0 ps"] += name in kept_now[0.0]
     classes = [name for name in data["classes"] if any(counts[stage][name] for _, stage in stages)]
-    rows = [[stage, counts[stage]["buffers"], counts[stage][0.0], counts[stage][10.0]] +
+    rows = [[stage, counts[stage]["buffers"], counts[stage]["needed"], counts[stage]["needed at 0 ps"]] +
             [counts[stage][name] for name in classes] for _, stage in stages]
     return "\n".join(["Buffers by the stage that inserted them", "",
-                      table(["Stage", "Buffers", "Needed at 0 ps", "Needed at 10 ps"] + classes, rows), ""]) + "\n"
+                      table(["Stage", "Buffers", f"Needed at {ps(margin)}", "Needed at 0 ps"] + classes, rows),
+                      ""]) + "\n"
+
+
+def amount(text, name, kind=float):
+    try:
+        value = kind(text)
+    except ValueError:
+        raise Failure(f"{name} is '{text}', not a number")
+    if not math.isfinite(value) or value < 0:
+        raise Failure(f"{name} is {text}, not a number of 0 or more")
+    return value
+
+
+# The counts at the margin judge the targets, and the line that gives them is the one to search for.
+def verdict(data, share_limit, buffer_limit):
+    margin = data["margin"]
+    total = len(data["buffers"])
+    needed = len(data["kept_now"][margin])
+    unneeded = total - needed
+    share = 100.0 * unneeded / total
+    over = []
+    if total > buffer_limit:
+        over.append(f"{total} in all over the limit of {buffer_limit}")
+    if 100.0 * unneeded > share_limit * total:
+        over.append(f"{share:.1f}% unneeded over the limit of {share_limit:g}%")
+    result = "FAIL, " + ", ".join(over) if over else \
+        f"PASS, within {buffer_limit} in all and {share_limit:g}% unneeded"
+    return (f"hold buffers: {total} in all, {needed} needed at {ps(margin)} ({len(data['kept_now'][0.0])} at 0 ps), "
+            f"{unneeded} unneeded at {ps(margin)} ({share:.1f}%): {result}"), not over
 
 
 def main():
@@ -665,8 +727,16 @@ def main():
     parser.add_argument("folder", help="folder with the session files")
     parser.add_argument("--stage", action="append", default=[], metavar="NAME=NUMBER",
                         help="a repair stage and the number of its first hold buffer, from its log")
+    parser.add_argument("--margin", required=True, metavar="PS",
+                        help="the repair's hold margin, at which need is judged")
+    parser.add_argument("--unneeded-share", required=True, metavar="PERCENT",
+                        help="most hold buffers unneeded at the margin, in percent of all")
+    parser.add_argument("--buffer-limit", required=True, metavar="COUNT", help="most hold buffers in all")
     options = parser.parse_args()
     try:
+        margin = amount(options.margin, "the hold margin")
+        share_limit = amount(options.unneeded_share, "the limit of unneeded buffers")
+        buffer_limit = amount(options.buffer_limit, "the limit of hold buffers", int)
         stages = []
         for text in options.stage:
             name, _, first = text.partition("=")
@@ -674,16 +744,19 @@ def main():
                 raise Failure(f"stage {text} is not NAME=NUMBER")
             stages.append((int(first), name))
         data = analyse(options.folder)
+        data["margin"] = margin
         text = report(data)
         if stages:
             text += stage_report(data, sorted(stages))
+        line, passed = verdict(data, share_limit, buffer_limit)
+        text += line + "\n"
     except Failure as failure:
         print(f"hold buffers: {failure}")
         return 1
     with open(f"{options.folder}/hold_buffers.txt", "w") as file:
         file.write(text)
     print(text, end="")
-    return 0
+    return 0 if passed else 1
 
 
 if __name__ == "__main__":

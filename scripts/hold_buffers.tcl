@@ -3,7 +3,11 @@ set corner $::env(REPORT_CORNER)
 set top $::env(DESIGN_TOP)
 set final_dir $::env(BUILD_DIR)/$::env(LAYOUT_STAGE)
 set root [file dirname [file dirname [file normalize [info script]]]]
-set output $final_dir/hold_buffers_${mode}_$corner.tsv
+set report_dir $final_dir
+if {[info exists ::env(HOLD_REPORT_DIR)] && $::env(HOLD_REPORT_DIR) ne ""} {
+  set report_dir $::env(HOLD_REPORT_DIR)
+}
+set output $report_dir/hold_buffers_${mode}_$corner.tsv
 file delete -force $output
 
 proc fail {text} {

@@ -8,6 +8,16 @@ if {[info exists ::env(SPARE_REPORT_DIR)]} {
   set report_dir $::env(SPARE_REPORT_DIR)
 }
 
+# distance limit
+# Read the limit before the layout, so that a bad value stops the session before it writes a report.
+set distance_limit 20.0
+if {[info exists ::env(SPARE_DISTANCE)] && $::env(SPARE_DISTANCE) ne ""} {
+  set distance_limit [string trim $::env(SPARE_DISTANCE)]
+}
+if {![string is double -strict $distance_limit] || $distance_limit <= 0} {
+  error "SPARE_DISTANCE is $distance_limit, not a distance in um"
+}
+
 # one corner, one mode
 # Parasitics are left out: the clocks that reach a pin and the places of the cells need none.
 set library_folder [file dirname [lindex $::env(LIB_FILES) 0]]
@@ -395,6 +405,9 @@ proc nearest {x y points} {
   }
   return $best
 }
+set judged 0
+set unjudged {}
+set far {}
 foreach pin [all_registers -clock_pins] {
   set cell [get_property $pin instance]
   set name [get_full_name $cell]
@@ -407,11 +420,19 @@ foreach pin [all_registers -clock_pins] {
     set unit "top level"
   }
   lassign [centre $inst] x y
-  foreach clock [lmap c [get_property $pin clocks] {get_name $c}] {
-    if {$clock ni $clocks || ![dict exists $spots $clock]} {
+  set own [lmap c [get_property $pin clocks] {expr {[get_name $c] in $clocks ? [get_name $c] : [continue]}}]
+  if {![llength $own]} {
+    lappend unjudged $name
+  }
+  foreach clock $own {
+    if {![dict exists $spots $clock]} {
       continue
     }
     set distance [nearest $x $y [dict get $spots $clock]]
+    incr judged
+    if {[um $distance] > $distance_limit} {
+      lappend far [list [um $distance] $name $clock]
+    }
     foreach key [list [list $unit $clock] [list "whole block" $clock]] {
       dict incr counts $key
       if {![dict exists $farthest $key] || $distance > [lindex [dict get $farthest $key] 0]} {
@@ -442,6 +463,28 @@ foreach clock $clocks {
   }
   lassign [dict get $farthest $key] distance name
   line [format "%-16s %-9s %9d %10.1f  %s" {*}$key [dict get $counts $key] [um $distance] $name]
+}
+
+# registers over the limit
+# Every register lies within SPARE_DISTANCE of an unused spare flop of its own clock. Beyond ten registers
+# over the limit, one line gives their count and the worst five.
+line ""
+line [format "registers over %s um from an unused spare flop of their clock: %d of %d" $distance_limit \
+  [llength $far] $judged]
+set far [lsort -real -decreasing -index 0 $far]
+if {[llength $far] > 10} {
+  set worst [lmap entry [lrange $far 0 4] {format "%s (%s) %.2f um" {*}[lrange $entry 1 2] [lindex $entry 0]}]
+  fail [format "%d registers are over the limit of %s um from an unused spare flop of their clock, worst %s" \
+    [llength $far] $distance_limit [join $worst {, }]]
+} else {
+  foreach entry $far {
+    lassign $entry distance name clock
+    fail [format "%s (%s) is %.2f um from an unused spare flop of its clock, over the limit of %s um" \
+      $name $clock $distance $distance_limit]
+  }
+}
+if {[llength $unjudged]} {
+  fail [format "%d registers have no clock of a spare flop, first %s" [llength $unjudged] [lindex $unjudged 0]]
 }
 
 close $report

@@ -2,6 +2,7 @@
 import argparse
 import gzip
 import json
+import math
 import re
 import sys
 
@@ -65,7 +66,7 @@ def read_liberty(paths):
                     found = re.match(r'\s*cell\s*\(\s*"?([^)"\s]+)"?\s*\)', line)
                     if found:
                         cell = cells.setdefault(found.group(1), {"area": None, "pins": {}, "kind": "logic"})
-                        cell["pins"] = {}
+                        cell.update(pins={}, clocks=set(), functions={})
                 elif depth == 2 and cell is not None:
                     found = re.match(r'\s*(pin|bus)\s*\(\s*"?([^)"\s]+)"?\s*\)', line)
                     if found:
@@ -84,6 +85,11 @@ def read_liberty(paths):
                     found = re.match(r"\s*direction\s*:\s*(\w+)", line)
                     if found:
                         cell["pins"][pin] = found.group(1)
+                    if re.match(r"\s*clock\s*:\s*true\b", line):
+                        cell["clocks"].add(pin)
+                    found = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
+                    if found:
+                        cell["functions"][pin] = found.group(1)
                 depth += line.count("{") - line.count("}")
                 if depth < 3:
                     pin = None
@@ -515,6 +521,370 @@ def power(arguments):
     return 0
 
 
+# cells without a Liberty view
+def read_lef(paths):
+    macros = {}
+    for path in paths:
+        macro = None
+        with open_text(path) as text:
+            for number, line in enumerate(text, 1):
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO" and len(words) == 2:
+                    macro = macros.setdefault(words[1], {"class": None, "area": None})
+                elif macro is not None and words[0] == "CLASS" and macro["class"] is None:
+                    macro["class"] = " ".join(word for word in words[1:] if word != ";")
+                elif macro is not None and words[0] == "SIZE":
+                    if len(words) < 4 or words[2] != "BY":
+                        raise Unreadable(f"{path}:{number}: cannot read {line.strip()!r}")
+                    macro["area"] = float(words[1]) * float(words[3])
+                elif words[0] == "END" and len(words) == 2 and macro is not None and macros.get(words[1]) is macro:
+                    macro = None
+    return macros
+
+
+# Only cells with no logic may lack a Liberty view: taps and fill, each known by its LEF class.
+PHYSICAL_CLASSES = {"CORE WELLTAP": "tap", "CORE SPACER": "fill"}
+
+
+def add_physical_cells(cells, macros):
+    for name, macro in macros.items():
+        kind = PHYSICAL_CLASSES.get(macro["class"])
+        if name in cells or kind is None:
+            continue
+        if macro["area"] is None:
+            raise Unreadable(f"LEF macro {name} has no size")
+        cells[name] = {"area": macro["area"], "pins": {}, "kind": kind, "clocks": set(), "functions": {}}
+
+
+def single_input_function(cell):
+    """The function of a cell with one input and one output: buffer, inverter or neither."""
+    inputs = [pin for pin, direction in cell["pins"].items() if direction == "input"]
+    outputs = [pin for pin, direction in cell["pins"].items() if direction == "output"]
+    if len(outputs) != 1:
+        return None
+    function = cell["functions"].get(outputs[0], "").replace(" ", "").replace("(", "").replace(")", "")
+    if not inputs and function in ("0", "1"):
+        return "tie"
+    if len(inputs) != 1:
+        return None
+    return {inputs[0]: "buffer", "!" + inputs[0]: "inverter", inputs[0] + "'": "inverter"}.get(function)
+
+
+def connections(design, cells):
+    drivers = {}
+    readers = {}
+    constants = {design.find(net) for net in design.constants.values()}
+    for index, leaf in enumerate(design.leaves):
+        pins = cells[leaf["cell"]]["pins"]
+        for pin, nets in leaf["pins"].items():
+            for net in nets:
+                if net in constants:
+                    continue
+                if pins.get(pin) == "output":
+                    drivers.setdefault(net, []).append((index, pin))
+                else:
+                    readers.setdefault(net, []).append((index, pin))
+    return drivers, readers
+
+
+def clock_buffers(design, cells, drivers, readers):
+    """Buffers and inverters whose every output net reaches clock pins alone, through more of them."""
+    repeaters = {index for index, leaf in enumerate(design.leaves)
+                 if single_input_function(cells[leaf["cell"]]) in ("buffer", "inverter")}
+    found = set()
+
+    def output_nets(index):
+        leaf = design.leaves[index]
+        pins = cells[leaf["cell"]]["pins"]
+        return [net for pin, nets in leaf["pins"].items() if pins.get(pin) == "output" for net in nets]
+
+    def clock_only(net):
+        return bool(readers.get(net)) and all(
+            pin in cells[design.leaves[index]["cell"]]["clocks"] or index in found
+            for index, pin in readers[net])
+
+    # walk up from the clock pins, one driver at a time
+    waiting = [net for net in readers if clock_only(net)]
+    while waiting:
+        net = waiting.pop()
+        for index, _ in drivers.get(net, []):
+            if index in repeaters and index not in found and all(clock_only(out) for out in output_nets(index)):
+                found.add(index)
+                leaf = design.leaves[index]
+                waiting.extend(net for pin, nets in leaf["pins"].items()
+                               if cells[leaf["cell"]]["pins"].get(pin) == "input" for net in nets
+                               if clock_only(net))
+    return found, clock_only
+
+
+KINDS = [
+    "Registers",
+    "Clock gates",
+    "Memories, Liberty power",
+    "Memories, fixed sign-off figures",
+    "Clock tree buffers and inverters",
+    "Hold buffers",
+    "Port buffers",
+    "Other buffers and inverters",
+    "Other logic",
+    "Spare flops",
+    "Spare gates and their ties",
+    "Tie cells",
+    "Tap cells",
+    "Fill and decap cells",
+]
+HOLD = re.compile(r"hold\d+$")
+CLOCK_TREE_NAME = re.compile(r"(clkbuf_|memory_clock_)")
+PORT_BUFFER = re.compile(r"(input|output)\d+$")
+
+
+def kind_of_cells(design, cells):
+    """The kind of each leaf cell, and what the names and the connections showed."""
+    drivers, readers = connections(design, cells)
+    clock_driving, clock_only = clock_buffers(design, cells, drivers, readers)
+    notes = {"clock by connection": [], "clock by name only": 0, "port by connection": [], "clock logic": set()}
+
+    # A port buffer drives an output port or is the only reader of an input port, as the place stage holds them.
+    def on_port(index):
+        leaf = design.leaves[index]
+        pins = cells[leaf["cell"]]["pins"]
+        for pin, nets in leaf["pins"].items():
+            for net in nets:
+                if net not in design.port_nets:
+                    continue
+                if pins.get(pin) == "output" or len(readers.get(net, [])) == 1 and not drivers.get(net):
+                    return True
+        return False
+
+    kinds = []
+    for index, leaf in enumerate(design.leaves):
+        cell = cells[leaf["cell"]]
+        name = leaf["name"]
+        function = single_input_function(cell)
+        repeater = function in ("buffer", "inverter")
+        if name.startswith("spare_"):
+            # Spares keep their names once a fix wires them in, so a used spare stays in its row.
+            kind = "Spare flops" if cell["kind"] == "register" else "Spare gates and their ties"
+        elif cell["kind"] == "memory":
+            kind = "Memories, Liberty power"
+        elif cell["kind"] == "register":
+            kind = "Registers"
+        elif cell["kind"] == "clock gate":
+            kind = "Clock gates"
+        elif cell["kind"] == "tap":
+            kind = "Tap cells"
+        elif cell["kind"] == "fill":
+            kind = "Fill and decap cells"
+        elif function == "tie":
+            kind = "Tie cells"
+        elif HOLD.match(name):
+            if function != "buffer":
+                raise Unreadable(f"{name}: hold repair cell {leaf['cell']} is not a buffer")
+            kind = "Hold buffers"
+        elif repeater and (CLOCK_TREE_NAME.match(name) or index in clock_driving):
+            kind = "Clock tree buffers and inverters"
+            if not CLOCK_TREE_NAME.match(name):
+                notes["clock by connection"].append(name)
+            elif index not in clock_driving:
+                notes["clock by name only"] += 1
+        elif function == "buffer" and on_port(index):
+            kind = "Port buffers"
+            if not PORT_BUFFER.match(name):
+                notes["port by connection"].append(name)
+        elif PORT_BUFFER.match(name):
+            raise Unreadable(f"{name}: {leaf['cell']} is named as a port buffer but is not one")
+        elif repeater:
+            kind = "Other buffers and inverters"
+        else:
+            kind = "Other logic"
+        outputs = [net for pin, nets in leaf["pins"].items() if cell["pins"].get(pin) == "output" for net in nets]
+        if kind in ("Other logic", "Other buffers and inverters") and outputs and all(map(clock_only, outputs)):
+            notes["clock logic"].add(name)
+        kinds.append(kind)
+    return kinds, notes
+
+
+def read_instances(path):
+    rows = {}
+    columns = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
+    with open(path) as text:
+        header = text.readline().rstrip("\n").split("\t")
+        if header != columns:
+            raise Unreadable(f"{path}: unknown columns {header}")
+        for number, line in enumerate(text, 2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != len(columns) or not fields[0] or not fields[1]:
+                raise Unreadable(f"{path}:{number}: cannot read {line.rstrip()!r}")
+            try:
+                values = [float(field) for field in fields[2:]]
+            except ValueError:
+                raise Unreadable(f"{path}:{number}: cannot read {line.rstrip()!r}") from None
+            if not all(math.isfinite(value) and value >= 0.0 for value in values):
+                raise Unreadable(f"{path}:{number}: power out of range in {line.rstrip()!r}")
+            if abs(sum(values[:3]) - values[3]) > 1e-6 * values[3] + 1e-15:
+                raise Unreadable(f"{path}:{number}: the parts do not add up to the total")
+            if fields[0] in rows:
+                raise Unreadable(f"{path}:{number}: {fields[0]} is listed twice")
+            rows[fields[0]] = (fields[1], values)
+    if not rows:
+        raise Unreadable(f"{path}: no instances")
+    return rows
+
+
+POWER_PARTS = ("internal", "switching", "leakage", "total")
+REPORT_FIGURES = ("power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw", "macro_power_mw",
+                  "sequential_power_mw", "clock_power_mw", "placed_cells", "cell_area_um2")
+
+
+def kind_sums(netlist, instances, report, cells):
+    """Power, count and area of each kind of one layout, checked against its report."""
+    design = read_design(netlist, cells)
+    kinds, notes = kind_of_cells(design, cells)
+    rows = read_instances(instances)
+    with open(report) as text:
+        content = json.load(text)
+    figures = content.get("figures", {})
+    missing = [key for key in REPORT_FIGURES if not isinstance(figures.get(key), (int, float))]
+    if missing:
+        raise Unreadable(f"{report}: no figure {', '.join(missing)}")
+    sums = {kind: {"cells": 0, "area": 0.0, "internal": 0.0, "switching": 0.0, "leakage": 0.0, "total": 0.0}
+            for kind in KINDS}
+    placed = {"cells": 0, "area": 0.0}
+    clock_logic = 0.0
+    present = {leaf["name"] for leaf in design.leaves}
+    for name, (cell, values) in rows.items():
+        if name not in present and cells.get(cell, {}).get("kind") != "fill":
+            raise Unreadable(f"{instances}: {name} ({cell}) is not in the netlist")
+    for leaf, kind in zip(design.leaves, kinds):
+        cell = cells[leaf["cell"]]
+        entry = sums[kind]
+        entry["cells"] += 1
+        entry["area"] += cell["area"]
+        if cell["kind"] != "memory":
+            placed["cells"] += 1
+            placed["area"] += cell["area"]
+        if leaf["name"] not in rows:
+            raise Unreadable(f"{netlist}: {leaf['name']} has no line in {instances}")
+        listed_cell, values = rows.pop(leaf["name"])
+        if listed_cell != leaf["cell"]:
+            raise Unreadable(f"{instances}: {leaf['name']} is {listed_cell}, the netlist has {leaf['cell']}")
+        for part, value in zip(POWER_PARTS, values):
+            entry[part] += 1e3 * value
+        if leaf["name"] in notes["clock logic"]:
+            clock_logic += 1e3 * values[3]
+
+    # fill left out of the netlist
+    fill = 0
+    for name, (cell, values) in rows.items():
+        if any(values):
+            raise Unreadable(f"{instances}: fill {name} draws power")
+        fill += 1
+
+    # sign-off counts placed cells without the taps
+    taps = sums["Tap cells"]
+    if (placed["cells"] - taps["cells"] != figures["placed_cells"]
+            or abs(placed["area"] - taps["area"] - figures["cell_area_um2"]) > 0.01):
+        raise Unreadable(f"{netlist}: {placed['cells'] - taps['cells']} cells of "
+                         f"{placed['area'] - taps['area']:.3f} um2 without the taps, the report gives "
+                         f"{figures['placed_cells']} of {figures['cell_area_um2']:.3f} um2")
+
+    # Sign-off adds a fixed figure for each memory to its Liberty power, within macro_power_mw alone.
+    memories = sums["Memories, Liberty power"]
+    fixed = figures["macro_power_mw"] - memories["total"]
+    if fixed < -0.01:
+        raise Unreadable(f"{report}: macro power {figures['macro_power_mw']:.3f} mW is below "
+                         f"the memories' Liberty power {memories['total']:.3f} mW")
+    sums["Memories, fixed sign-off figures"]["total"] = fixed
+    total = {key: sum(entry[key] for entry in sums.values()) for key in sums["Registers"]}
+    for part in POWER_PARTS:
+        key = "power_mw" if part == "total" else f"{part}_power_mw"
+        if abs(total[part] - figures[key]) > 0.01:
+            raise Unreadable(f"{instances}: {part} power of the kinds adds up to {total[part]:.3f} mW, "
+                             f"the report gives {figures[key]:.3f} mW")
+    groups = {"sequential": (figures["sequential_power_mw"], sums["Registers"]["total"] + sums["Spare flops"]["total"]),
+              "clock": (figures["clock_power_mw"], sums["Clock tree buffers and inverters"]["total"]
+                        + sums["Clock gates"]["total"] + clock_logic)}
+    return {"sums": sums, "total": total, "power_mw": figures["power_mw"], "placed": placed, "fill": fill,
+            "notes": notes, "groups": groups, "name": content.get("name", report)}
+
+
+def signed(value, digits=0):
+    text = f"{value:+,.{digits}f}"
+    return text[1:] if float(text.replace(",", "")) == 0 else text
+
+
+def listed_names(found):
+    shown = ", ".join(sorted(found)[:6]) + (", ..." if len(found) > 6 else "")
+    return f"{len(found)} ({shown})" if found else "0"
+
+
+# power and area of each cell kind
+def kinds(arguments):
+    cells = read_liberty(arguments.liberty)
+    add_physical_cells(cells, read_lef(arguments.lef))
+    after = kind_sums(arguments.netlist, arguments.instances, arguments.report, cells)
+    before = kind_sums(*arguments.before, cells) if arguments.before else None
+    labels = arguments.labels or [run["name"] for run in (before, after) if run]
+    if len(labels) != (2 if before else 1):
+        raise Unreadable(f"--labels needs {2 if before else 1} names")
+    used = [kind for kind in KINDS
+            if any(run["sums"][kind]["cells"] or run["sums"][kind]["total"] for run in (before, after) if run)]
+
+    rows = []
+    if before is None:
+        for kind in used:
+            entry = after["sums"][kind]
+            share = f"{100 * entry['total'] / after['power_mw']:.1f}%"
+            if entry["cells"]:
+                rows.append([kind] + [figure(entry[part], 2) for part in POWER_PARTS]
+                            + [share, figure(entry["cells"]), figure(entry["area"], 1)])
+            else:
+                rows.append([kind, "", "", "", figure(entry["total"], 2), share, "", ""])
+        total = after["total"]
+        rows.append(["Total"] + [figure(total[part], 2) for part in POWER_PARTS]
+                    + ["100%", figure(total["cells"]), figure(total["area"], 1)])
+        header = ["Kind", "Internal (mW)", "Switching (mW)", "Leakage (mW)", "Total (mW)", "Share", "Cells",
+                  "Cell area (um2)"]
+        print(f".. written by scripts/unit_size.py kinds for {labels[0]}")
+    else:
+        for kind in used + ["Total"]:
+            pair = [run["total"] if kind == "Total" else run["sums"][kind] for run in (before, after)]
+            row = [kind]
+            for key, digits in (("total", 2), ("cells", 0), ("area", 1)):
+                if key != "total" and not any(entry["cells"] for entry in pair):
+                    row += ["", "", ""]
+                    continue
+                values = [entry[key] for entry in pair]
+                row += [figure(value, digits) for value in values] + [signed(values[1] - values[0], digits)]
+            rows.append(row)
+        first, second = labels
+        header = ["Kind"] + [f"{what}, {label}" for what in ("Power (mW)", "Cells", "Cell area (um2)")
+                             for label in (first, second, "difference")]
+        print(f".. written by scripts/unit_size.py kinds for {first} against {second}")
+    print()
+    print(table(header, rows))
+    print()
+    for label, run in zip(labels, (before, after) if before else (after,)):
+        placed = run["placed"]
+        print(f"placed standard cells of {label}: {placed['cells']:,}, {placed['area']:,.3f} um2, "
+              f"fill left out {run['fill']:,}")
+        notes = run["notes"]
+        print(f"clock tree cells of {label} known by their connections alone: "
+              f"{listed_names(notes['clock by connection'])}, "
+              f"named as clock tree but driving other nets too: {notes['clock by name only']}")
+        print(f"port buffers of {label} known by their connections alone: "
+              f"{listed_names(notes['port by connection'])}")
+        signoff, kinds_sum = run["groups"]["sequential"]
+        print(f"sequential power of {label}: {signoff:.3f} mW in the report, {kinds_sum:.3f} mW "
+              f"in registers and spare flops")
+        signoff, kinds_sum = run["groups"]["clock"]
+        print(f"clock power of {label}: {signoff:.3f} mW in the report, {kinds_sum:.3f} mW in clock tree cells, "
+              f"clock gates and other logic that drives clock nets only, {listed_names(notes['clock logic'])}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="cells, area and power of each unit")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -527,9 +897,20 @@ def main():
     power_command.add_argument("instances")
     power_command.add_argument("report")
     power_command.add_argument("--liberty", nargs="+", required=True)
+    kinds_command = commands.add_parser("kinds")
+    kinds_command.add_argument("netlist")
+    kinds_command.add_argument("instances")
+    kinds_command.add_argument("report")
+    kinds_command.add_argument("--liberty", nargs="+", required=True)
+    kinds_command.add_argument("--lef", nargs="+", required=True,
+                               help="cell LEF files, for the tap and fill cells that have no Liberty view")
+    kinds_command.add_argument("--before", "--compare", nargs=3, metavar=("NETLIST", "INSTANCES", "REPORT"),
+                               help="an earlier layout, written beside this one with the difference")
+    kinds_command.add_argument("--labels", nargs="+", help="names of the layouts in the table")
     arguments = parser.parse_args()
+    commands = {"size": size, "power": power, "kinds": kinds}
     try:
-        return size(arguments) if arguments.command == "size" else power(arguments)
+        return commands[arguments.command](arguments)
     except (Unreadable, KeyError, ValueError, OSError) as error:
         print(f"unit_size: {error}", file=sys.stderr)
         return 1
