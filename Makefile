@@ -43,7 +43,7 @@ GLOBAL_SETTINGS = $(LAYOUT_SETTINGS) PLACE_THREADS DONT_USE_CELLS MIN_ROUTING_LA
   PLACE_DENSITY SCAN_CHAINS SCAN_FLOP_PATTERN ASYNC_FLOP_PATTERN SCAN_IN_PORT SCAN_OUT_PORT SCAN_MODE_PORT \
   SCAN_OUT_GATE_CELL SCAN_OUT_GATE_PINS SYNCHRONIZER_FIRST_STAGE MACRO_PLACE_HALO SPARE_PITCH SPARE_GATES \
   SPARE_FLOP_CELL SPARE_CLOCKS SCAN_ENABLE_PORT TIE_LOW_CELL TIE_HIGH_CELL
-PLACE_SETTINGS = $(LAYOUT_SETTINGS) PLACE_THREADS DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+PLACE_SETTINGS = $(LAYOUT_SETTINGS) PLACE_THREADS DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER SPARE_CLOCKS SPARE_REACH \
   TIE_LOW_CELL TIE_HIGH_CELL
 PICTURE_SETTINGS = draw DESIGN_TOP LEF_FILES
 
@@ -93,7 +93,7 @@ $(BUILD)/global/$(DESIGN_TOP).odb: $(STAMP_DIR)/global
 	mkdir -p $(@D)
 	$(call lay_out,$(PLACE_THREADS)) flow/global_place.tcl > $(@D)/global.log 2>&1 || (tail -30 $(@D)/global.log; exit 1)
 
-$(STAMP_DIR)/place: $(BUILD)/global/$(DESIGN_TOP).odb $(STAGE_INPUTS) flow/place.tcl flow/report_timing.tcl \
+$(STAMP_DIR)/place: $(BUILD)/global/$(DESIGN_TOP).odb $(STAGE_INPUTS) flow/place.tcl flow/spare_reach.tcl flow/report_timing.tcl \
   flow/check_supply.tcl FORCE
 	$(call stamp,$(PLACE_SETTINGS))
 
@@ -144,6 +144,8 @@ clean:
 
 include tools/scan.mk
 include tools/finish.mk
+include tools/hold.mk
+include tools/correlation.mk
 include tools/handoff.mk
 include tools/reference.mk
 include tools/patch.mk
@@ -164,10 +166,10 @@ $(RELEASE_2_1_DIR)/dme_top.def:
 	rm -rf $(RELEASE_2_1_DIR)
 	mkdir -p $(RELEASE_2_1_DIR)/source
 	git archive $(RELEASE_2_1) | tar -x -C $(RELEASE_2_1_DIR)/source
-	$(MAKE) -C $(RELEASE_2_1_DIR)/source metal-final BUILD=$(abspath $(RELEASE_2_1_DIR))/build \
+	env -u SYNTH_DIR $(MAKE) -C $(RELEASE_2_1_DIR)/source metal-final BUILD=$(abspath $(RELEASE_2_1_DIR))/build \
 	  > $(RELEASE_2_1_DIR)/build.log 2>&1 || (tail -20 $(RELEASE_2_1_DIR)/build.log; exit 1)
 	$(call base_checksum,$(RELEASE_2_1_DIR)/build/final/$(DESIGN_TOP).def)
-	$(MAKE) -C $(RELEASE_2_1_DIR)/source handoff LAYOUT_STAGE=metal_final BUILD=$(abspath $(RELEASE_2_1_DIR))/build \
+	env -u SYNTH_DIR $(MAKE) -C $(RELEASE_2_1_DIR)/source handoff LAYOUT_STAGE=metal_final BUILD=$(abspath $(RELEASE_2_1_DIR))/build \
 	  >> $(RELEASE_2_1_DIR)/build.log 2>&1 || (tail -20 $(RELEASE_2_1_DIR)/build.log; exit 1)
 	cp $(RELEASE_2_1_DIR)/build/handoff/$(DESIGN_TOP).lef $(RELEASE_2_1_DIR)/
 	cp $(RELEASE_2_1_DIR)/build/metal_final/$(DESIGN_TOP).def $@
@@ -232,3 +234,38 @@ roll-in-check-bad: $(ROLL_IN_DIR)/design.json
 	! diff -r $(ROLL_IN_DIR)_bad/rtl rtl > $(ROLL_IN_DIR)_bad/diff.log
 	grep -q header_sequence_changed $(ROLL_IN_DIR)_bad/diff.log
 	@echo "roll-in check bad input: rejected"
+
+# power and area by cell kind
+# Sign-off's workload power at TT, read with the typical Liberty files, and the cell area of each kind, for
+# this build's final layout beside an earlier layout whose netlist and sign-off folder are named, for
+# example KINDS_BEFORE_NETLIST=DIR/metal_final/dme_top.v KINDS_BEFORE_SIGNOFF=DIR/signoff/dme-eco for
+# release 2.1 as run S21 left them.
+KINDS_LIBERTY = $(foreach flavour,RVT LVT SLVT,$(LIB_DIR)/asap7sc7p5t_AO_$(flavour)_TT_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(flavour)_TT_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_OA_$(flavour)_TT_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(flavour)_TT_nldm_220123.lib $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(flavour)_TT_nldm_211120.lib.gz) \
+  $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeram7_256x32.lib
+KINDS_LEF = $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+KINDS_NETLIST ?= $(FINAL).v
+KINDS_SIGNOFF ?= $(BUILD)/signoff/dme
+KINDS_LABELS ?= "release 2.1" "release 3.0"
+KINDS_OUTPUT ?= $(BUILD)/power_kinds.rst
+power_kinds = python3 scripts/unit_size.py kinds $(1) $(KINDS_SIGNOFF)/report.json \
+  --before $(KINDS_BEFORE_NETLIST) $(KINDS_BEFORE_SIGNOFF)/power/instances.tsv $(KINDS_BEFORE_SIGNOFF)/report.json \
+  --labels $(KINDS_LABELS) --liberty $(KINDS_LIBERTY) --lef $(KINDS_LEF)
+.PHONY: power-kinds power-kinds-bad power-kinds-input
+
+power-kinds-input:
+	@test -n "$(KINDS_BEFORE_NETLIST)" -a -n "$(KINDS_BEFORE_SIGNOFF)" \
+	  || (echo "give KINDS_BEFORE_NETLIST and KINDS_BEFORE_SIGNOFF, the earlier layout"; exit 1)
+
+power-kinds: power-kinds-input
+	$(call power_kinds,$(KINDS_NETLIST) $(KINDS_SIGNOFF)/power/instances.tsv) > $(KINDS_OUTPUT)
+	@tail -n 12 $(KINDS_OUTPUT)
+
+# An instance table with one line cut short must stop the script.
+power-kinds-bad: power-kinds-input
+	awk -F'\t' 'BEGIN { OFS = "\t" } !cut && $$1 ~ /^hold[0-9]+$$/ { NF = 5; cut = 1 } { print }' \
+	  $(KINDS_SIGNOFF)/power/instances.tsv > $(KINDS_OUTPUT:.rst=_short.tsv)
+	! $(call power_kinds,$(KINDS_NETLIST) $(KINDS_OUTPUT:.rst=_short.tsv)) > $(KINDS_OUTPUT:.rst=_bad.log) 2>&1
+	grep -E '^unit_size: .*_short\.tsv:[0-9]+: cannot read' $(KINDS_OUTPUT:.rst=_bad.log)
+	@echo "power kinds bad input: rejected"

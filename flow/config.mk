@@ -83,3 +83,27 @@ export SPARE_FLOP_CELL = SDFHx1_ASAP7_75t_L
 export SPARE_CLOCKS = clk_ref clk_div2 clk_div4
 export PLACE_THREADS = 8
 export THREADS = 4
+
+# repair
+# Setup margins in ps, on placement estimates after the tree and on global routes.
+export CTS_SETUP_MARGIN ?= 80
+export ROUTE_SETUP_MARGIN ?= 80
+
+# Setup floor on global routes, in ps. Power recovery runs only if setup keeps it, and neither recovery nor
+# hold repair takes a path below it.
+export SETUP_FLOOR ?= 90
+
+# Hold, in ps, from the hold correlation record. Global-route estimates read hold short by up to
+# ROUTE_HOLD_ERROR, and input ports by 4.4 in the median, so the route stage repairs the ports to
+# ROUTE_PORT_HOLD_MARGIN on the estimate and the ECO stage tops up what extraction finds under
+# HOLD_MARGIN. Ports repaired to 0 ps on the estimate kept 77 buffers more than the 4 ps margin needs in
+# layout L6, and 9 at -4 ps in layout L7.
+export ROUTE_HOLD_ERROR ?= 10
+export ROUTE_PORT_HOLD_MARGIN ?= -4
+export HOLD_MARGIN ?= 4
+export ECO_MARGINS ?= 0 $(HOLD_MARGIN)
+
+# Setup in the functional mode at SS that no hold buffer of the ECO stage may take a path below, in ps.
+export SETUP_TARGET ?= 78.6
+# Farthest distance from a register to a spare flop of its clock, between cell centres, in um.
+export SPARE_REACH = 20.0

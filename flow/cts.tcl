@@ -117,7 +117,7 @@ set ::clock_tree_built 1
 read_tree_constraints
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
 
 # Repair hold only once global routing gives the wires. On layout R2 a repair here, on placement
 # estimates and a 10 ps margin, added 6,447 buffers, of which 830 were still needed after routing.

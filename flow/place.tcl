@@ -42,6 +42,8 @@ repair_timing -setup -repair_tns 100
 
 # detailed placement
 detailed_placement
+source $flow_dir/spare_reach.tcl
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 set cells_legal 1

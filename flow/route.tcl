@@ -26,7 +26,7 @@ global_route -guide_file $::env(BUILD_DIR)/route/$top.guide \
 # window-length inputs, from clk_div4 into clk_ref, read 15 to 20 ps short of hold at FF in layout B3, and
 # in layout B2 this repair put 655 buffers on crossing endpoints, of which the hold-buffer report of the
 # final layout found none needed in either mode at either corner. The ECO stage repairs any crossing that
-# still misses hold on extracted wires, in the functional mode at FF as sign-off times it.
+# still misses hold on extracted wires, in each mode at FF as sign-off times it.
 foreach launch {clk_ref clk_div2 clk_div4} {
   foreach capture {clk_ref clk_div2 clk_div4} {
     if {$launch ne $capture} {
@@ -37,11 +37,69 @@ foreach launch {clk_ref clk_div2 clk_div4} {
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5
-# No hold margin on global routes: in layout B5, 1,304 buffers of this repair kept 0 to 10 ps at sign-off
-# without them, and 855 more kept over 10 ps, since these estimates read hold short. The ECO stage keeps
-# its 5 ps on extracted wires.
-repair_timing -hold -hold_margin 0
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
+source $flow_dir/port_buffers.tcl
+
+# power recovery
+# Downsize cells on paths with ample setup slack, among the LVT cells that every stage and script reads,
+# once setup keeps the floor. The clock gates, the reset synchronizer and the spare flops are held for
+# it, beside the port buffers and the spare gates, which hold dont_touch already, and the tree, which the
+# repair leaves alone. Downsizing slows paths, so it comes before every hold repair.
+set setup_floor $::env(SETUP_FLOOR)
+set worst_setup [worst_setup_slack]
+if {$worst_setup >= $setup_floor} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    set name [$inst getName]
+    if {([string match ICG* $master] || [string match *u_reset_sync.u_stage_* $name]
+         || [string match spare_* $name]) && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  repair_timing -recover_power 100 -setup_margin $setup_floor -skip_vt_swap
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
+  puts [format "power recovery: setup %.1f ps before, %.1f ps after, floor %s ps, %d cells held" \
+    $worst_setup [worst_setup_slack] $setup_floor [llength $held]]
+} else {
+  puts [format "power recovery skipped: setup %.1f ps on global routes, under the floor of %s ps" \
+    $worst_setup $setup_floor]
+}
+
+# input port hold
+# Repair every input port's hold here, where both corners are timed and the repair keeps setup at the
+# slow one above the floor. The ECO session times the fast corner alone and cannot see what a buffer on
+# a port path costs at SS. The estimate reads port hold 4.4 ps short in the median, so the repair aims
+# under the margin, and the ECO stage tops up on extracted wires what still misses it. Paths from
+# registers and memories are cut for this call only. Ends that meet the margin get nothing in hand:
+# without that, a trial on layout L2 put 490 buffers on the 84 port ends and left the least of them
+# 21.7 ps over the margin at FF, against 341 buffers and 10.2 ps.
+set memories {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend memories [get_cells [$inst getName]]
+  }
+}
+set launch_cells [concat [all_registers] $memories]
+set_false_path -hold -from $launch_cells
+repair_timing -hold -hold_margin $::env(ROUTE_PORT_HOLD_MARGIN) -setup_margin $setup_floor -hold_missed_only
+unset_path_exceptions -hold -from $launch_cells
+
+# other hold
+# Global-route estimates read hold short by up to ROUTE_HOLD_ERROR against extraction (hold correlation
+# record), so only the ends that miss by more are padded here, while space is easy, and up to that error.
+# The memory inputs are left to the ECO stage as well, since a memory's 5 fF input pin slows its driver
+# once no buffer stands in front of it, which the estimate of a bare net reads poorly. In layout L7 this
+# call put 69 buffers on memory inputs and the hold-buffer report found 96 of the 222 there unneeded;
+# layout L8, with the memory inputs left out, had 87 of 216.
+set_false_path -hold -from [all_inputs -no_clocks]
+set_false_path -hold -to $memories
+repair_timing -hold -hold_margin -$::env(ROUTE_HOLD_ERROR) -setup_margin $setup_floor -hold_missed_only
+unset_path_exceptions -hold -from [all_inputs -no_clocks]
+unset_path_exceptions -hold -to $memories
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -33,3 +33,9 @@ proc read_stage {stage} {
   read_db $::env(BUILD_DIR)/$stage/$::env(DESIGN_TOP).odb
   read_constraints
 }
+
+# Worst setup slack of the session in ps, the time unit of the constraints.
+proc worst_setup_slack {} {
+  set paths [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack]
+  return [get_property [lindex $paths 0] slack]
+}

@@ -5,7 +5,23 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+# pitch
+# The pitch across is a whole number of sites and the pitch up a whole number of rows, both rounded down,
+# so that the grid points stand on legal places and no two neighbours lie more than the pitch apart.
 set pitch [expr {round($::env(SPARE_PITCH) * $dbu)}]
+set pitch_x [expr {($pitch / $site_width) * $site_width}]
+set pitch_y [expr {($pitch / $row_height) * $row_height}]
+proc on_site {x} {
+  set core [[ord::get_db_block] getCoreArea]
+  expr {[$core xMin] + (($x - [$core xMin]) / $::site_width) * $::site_width}
+}
+proc on_row {y} {
+  set core [[ord::get_db_block] getCoreArea]
+  expr {[$core yMin] + (($y - [$core yMin]) / $::row_height) * $::row_height}
+}
 
 # macro keep-outs
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
@@ -61,24 +77,24 @@ set columns {}
 foreach band $bands {
   lassign $band left right
   set count [expr {max(1, int(round(double($right - $left) / $pitch)))}]
-  set first [expr {$left + (($right - $left) - ($count - 1) * $pitch) / 2}]
+  set first [on_site [expr {$left + (($right - $left) - ($count - 1) * $pitch_x) / 2}]]
   for {set index 0} {$index < $count} {incr index} {
-    lappend columns [expr {$first + $index * $pitch}]
+    lappend columns [expr {$first + $index * $pitch_x}]
   }
 }
 foreach span $crossing {
   lassign $span left right
-  lappend columns [expr {($left + $right) / 2}]
+  lappend columns [on_site [expr {($left + $right) / 2}]]
 }
 set columns [lsort -integer -unique $columns]
 
 # rows
 set height [expr {[$core yMax] - [$core yMin]}]
 set row_count [expr {int(round(double($height) / $pitch))}]
-set first_row [expr {[$core yMin] + ($height - ($row_count - 1) * $pitch) / 2}]
+set first_row [on_row [expr {[$core yMin] + ($height - ($row_count - 1) * $pitch_y) / 2}]]
 set rows {}
 for {set index 0} {$index < $row_count} {incr index} {
-  lappend rows [expr {$first_row + $index * $pitch}]
+  lappend rows [expr {$first_row + $index * $pitch_y}]
 }
 
 # cluster places
@@ -86,8 +102,6 @@ for {set index 0} {$index < $row_count} {incr index} {
 # halo: a place whose cluster would touch one moves clear of it across the column, and a place on one
 # moves along its column to the nearest free row. A moved place is dropped where it comes within three
 # quarters of a pitch of another cluster of its column.
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set half_width [expr {40 * $site_width}]
 set half_height [expr {2 * $row_height}]
 
@@ -161,7 +175,7 @@ foreach x $columns {
   }
   foreach entry [lsort -integer -index 0 $kept] {
     lassign $entry row_index place_x place_y
-    lappend clusters [list "spare_x${column_index}_y${row_index}" $place_x $place_y]
+    lappend clusters [list "spare_x${column_index}_y${row_index}" $place_x $place_y $x]
   }
   incr column_index
 }
@@ -213,7 +227,7 @@ proc spare_cell {name master x y} {
 set flop_master $::env(SPARE_FLOP_CELL)
 set counts {}
 foreach cluster $clusters {
-  lassign $cluster prefix x y
+  lassign $cluster prefix x y grid_x
   set cells {}
   foreach {master count} $::env(SPARE_GATES) {
     for {set index 0} {$index < $count} {incr index} {
@@ -226,16 +240,52 @@ foreach cluster $clusters {
   lappend cells [list low $::env(TIE_LOW_CELL)] [list high $::env(TIE_HIGH_CELL)]
 
   set low_net [odb::dbNet_create $block "${prefix}_low"]
-  set line 0
-  set cursor [expr {$x - $half_width}]
-  set line_start $cursor
+
+  # places in the cluster
+  # The flops stand one above the other in the cluster's three rows, on its column's grid point, since the
+  # spare report holds every register within 20.0 um of a spare flop of its clock and the grid's pitch
+  # leaves no room for an offset. A cluster moved across its column to clear a macro keeps its flops on
+  # the grid point where they clear it themselves. The gates and ties fill the rows to the right of the
+  # flops, then to the left.
+  set flop_width [[[ord::get_db] findMaster $flop_master] getWidth]
+  set flop_left [on_site [expr {$grid_x - $flop_width / 2}]]
+  foreach box $keepouts {
+    lassign $box left bottom right top
+    if {$flop_left < $right && $flop_left + $flop_width > $left && $y - $row_height < $top
+        && $y + 2 * $row_height > $bottom} {
+      set flop_left [on_site [expr {$x - $flop_width / 2}]]
+    }
+  }
+  set flop_right [expr {$flop_left + $flop_width}]
+  set lines {}
+  foreach line {0 1 2} {
+    lappend lines [list $line $flop_right [expr {$x + $half_width}]]
+  }
+  foreach line {0 1 2} {
+    lappend lines [list $line [expr {$x - $half_width}] $flop_left]
+  }
+  set line_index 0
+  set cursor [lindex $lines 0 1]
+  set flop_line 0
   set serial 0
   foreach cell $cells {
     lassign $cell role master
     set width [[[ord::get_db] findMaster $master] getWidth]
-    if {$cursor + $width > $line_start + 2 * $half_width} {
-      incr line
-      set cursor $line_start
+    if {$role in $::env(SPARE_CLOCKS)} {
+      set place_x $flop_left
+      set line $flop_line
+      incr flop_line
+    } else {
+      while {$cursor + $width > [lindex $lines $line_index 2]} {
+        incr line_index
+        if {$line_index >= [llength $lines]} {
+          error "spare cells: cluster $prefix does not fit its rows"
+        }
+        set cursor [lindex $lines $line_index 1]
+      }
+      set line [lindex $lines $line_index 0]
+      set place_x $cursor
+      set cursor [expr {$cursor + $width}]
     }
     set row_y [expr {$y + ($line - 1) * $row_height}]
     if {$role in $::env(SPARE_CLOCKS)} {
@@ -243,8 +293,7 @@ foreach cluster $clusters {
     } else {
       set name [format "%s_%s_%d" $prefix [string tolower [lindex [split $master _] 0]] $serial]
     }
-    set inst [spare_cell $name $master $cursor $row_y]
-    set cursor [expr {$cursor + $width}]
+    set inst [spare_cell $name $master $place_x $row_y]
     incr serial
     dict incr counts $role
 
