@@ -31,7 +31,7 @@ $(BUILD)/cts/$(DESIGN_TOP).odb: $(STAMP_DIR)/cts
 	grep -h "memory clock" $(@D)/cts.log | sort -n -k5 | sed -n '1p;$$p'
 	cat $(@D)/timing.rpt
 
-$(STAMP_DIR)/route: $(BUILD)/cts/$(DESIGN_TOP).odb $(FINISH_INPUTS) flow/route.tcl flow/port_buffers.tcl FORCE
+$(STAMP_DIR)/route: $(BUILD)/cts/$(DESIGN_TOP).odb $(FINISH_INPUTS) flow/route.tcl flow/port_buffers.tcl flow/power_recovery.tcl FORCE
 	$(call stamp,$(FINISH_SETTINGS))
 
 $(BUILD)/route/$(DESIGN_TOP).odb: $(STAMP_DIR)/route
