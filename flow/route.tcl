@@ -42,28 +42,14 @@ source $flow_dir/port_buffers.tcl
 
 # power recovery
 # Downsize cells on paths with ample setup slack, among the LVT cells that every stage and script reads,
-# once setup keeps the floor. The clock gates, the reset synchronizer and the spare flops are held for
-# it, beside the port buffers and the spare gates, which hold dont_touch already, and the tree, which the
-# repair leaves alone. Downsizing slows paths, so it comes before every hold repair.
+# once setup keeps the floor (flow/power_recovery.tcl). The repair's own power recovery changed no cell
+# here in layout L9, every step taken back. Downsizing slows paths, so it comes before every hold repair.
 set setup_floor $::env(SETUP_FLOOR)
 set worst_setup [worst_setup_slack]
 if {$worst_setup >= $setup_floor} {
-  set held {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [[$inst getMaster] getName]
-    set name [$inst getName]
-    if {([string match ICG* $master] || [string match *u_reset_sync.u_stage_* $name]
-         || [string match spare_* $name]) && ![$inst isDoNotTouch]} {
-      $inst setDoNotTouch 1
-      lappend held $inst
-    }
-  }
-  repair_timing -recover_power 100 -setup_margin $setup_floor -skip_vt_swap
-  foreach inst $held {
-    $inst setDoNotTouch 0
-  }
-  puts [format "power recovery: setup %.1f ps before, %.1f ps after, floor %s ps, %d cells held" \
-    $worst_setup [worst_setup_slack] $setup_floor [llength $held]]
+  source $flow_dir/power_recovery.tcl
+  puts [format "power recovery: setup %.1f ps before, %.1f ps after, floor %s ps" $worst_setup \
+    [worst_setup_slack] $setup_floor]
 } else {
   puts [format "power recovery skipped: setup %.1f ps on global routes, under the floor of %s ps" \
     $worst_setup $setup_floor]
