@@ -122,12 +122,14 @@ equivalence: $(BUILD)/global/$(DESIGN_TOP).odb
 early: $(BUILD)/place/$(DESIGN_TOP).odb
 	signoff run signoff/dme.toml --early $(BUILD)/place/$(DESIGN_TOP).def
 
-# The committed pictures of release 2.0 are its final layout, reduced, coloured by unit and with its spares.
+# The committed pictures of a base release are its final layout, reduced, coloured by unit and with its
+# spares, named by RELEASE_PICTURES, for example 3_0.
+RELEASE_PICTURES ?= 3_0
 record-release-pictures: $(BUILD)/final/$(DESIGN_TOP).png $(BUILD)/final/$(DESIGN_TOP)_units.png
 	test -f $(BUILD)/final/$(DESIGN_TOP)_spares.png
-	convert $(BUILD)/final/$(DESIGN_TOP).png -resize 480x480 -colors 64 runs/routed_2_0.png
-	convert $(BUILD)/final/$(DESIGN_TOP)_units.png -colors 64 runs/units_2_0.png
-	convert $(BUILD)/final/$(DESIGN_TOP)_spares.png -colors 64 runs/spares_2_0.png
+	convert $(BUILD)/final/$(DESIGN_TOP).png -resize 480x480 -colors 64 runs/routed_$(RELEASE_PICTURES).png
+	convert $(BUILD)/final/$(DESIGN_TOP)_units.png -colors 64 runs/units_$(RELEASE_PICTURES).png
+	convert $(BUILD)/final/$(DESIGN_TOP)_spares.png -colors 64 runs/spares_$(RELEASE_PICTURES).png
 
 # setup slack of the reference table's column select, at placement unless REPORT_STAGE names another stage
 select-path: $(BUILD)/place/$(DESIGN_TOP).odb

@@ -417,3 +417,100 @@ was made. The runs named in the last column are recorded in ``runs/``.
      - The release run records both configurations before the
        ``--release`` runs.
      - the sign-off record of S21, then S22 and S23
+
+Release 3.0 findings
+--------------------
+
+Release 3.0 is the next base layout, with the release 2.1 function in its
+source and the hold buffers, setup slack and power of release 2.0 taken back
+(plan, Release 3.0). One review of the planned change, from the
+requirements, the plan with its release 3.0 section and the 2.1 flow,
+records and reports, gave five serious and three minor findings, and the
+plan was changed as stated before the layout was made. The runs named in the
+last column are recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 30 28
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - H1
+     - serious
+     - The ECO stage repaired hold to a 5 ps margin, while the hold-buffer
+       report counted a buffer needed only where its sink kept less than
+       0 ps without it. In layout B5, 1,304 buffers stood on sinks at 0 to
+       10 ps, so a cap of 10% unneeded fails by the repair's own margin, and
+       a cap of 30 on the memory inputs fails while the memory clock lead
+       is 4.4 to 25.3 ps.
+     - The report judges need at the repair's margin, with the count at
+       0 ps beside it, and the margin is measured (H5). The limits are 10%
+       unneeded at that margin and 1,000 buffers in all, with 400 to 700
+       expected.
+     - the hold-buffer report of the S25 final layout at both margins, and
+       ``make hold-buffers-bad``
+   * - H2
+     - serious
+     - The ECO session times ``func`` at FF alone. The worst endpoint at SS
+       is an input-port path, input ports are the largest class of needed
+       buffers (135 of 212), and a BUFx2 there costs about 31.7 ps at SS,
+       more than the 16.9 ps between the worst setup and its target.
+     - Input-port hold is repaired in the route stage, which times both
+       corners. After each ECO round with edits a session times ``func`` at
+       SS and stops the stage, naming the endpoint, where a new cell takes a
+       path below the target.
+     - the ``eco setup`` lines of the ECO log and the final setup in
+       ``func`` at SS, in S25
+   * - H3
+     - serious
+     - The flow reads the LVT libraries and the SLVT tree buffers alone, and
+       no timing, simulation or report script reads an RVT cell. A swap to
+       RVT would leave cells that the scan check and the netlist benches
+       cannot elaborate and that the timing sessions treat as black boxes.
+     - Power recovery downsizes among the LVT cells only, with no threshold
+       swap.
+     - ``make vt-share`` and the cell list of the 3.0 netlist, in S25
+   * - H4
+     - serious
+     - The worst path lost 23.1 ps against release 1.2, with 22.7 ps more
+       data delay, 11.7 ps of it in the held BUFx2, a reference 30.1 ps
+       later, a capture 24.8 ps later and 4.9 ps less setup time. Resizing
+       the buffer alone gives about +73.4 ps, but dont_touch blocks resizing
+       as well as removal, and clearing it brings back the case of layout
+       B8, a removed port buffer 2.31 ps off the port model.
+     - The port path is traced cell by cell with the register paths behind
+       it, and each loss is fixed at its cause. A scripted step resizes the
+       port buffers, clearing dont_touch on them alone and setting it again.
+     - the port path's losses before and after (``make setup-trace``) and
+       the final setup in ``func`` at SS, in S25
+   * - H5
+     - serious
+     - The planned correlation took buffers out of the routed database and
+       extracted the result, but a joined net has no wires to extract, so
+       the error by class would compare two estimates.
+     - The correlation runs on the unchanged 2.1 routed netlist, with the
+       estimate's, extraction's and sign-off's slack for each endpoint.
+     - *Hold correlation of release 2.1*
+   * - H6
+     - minor
+     - The centre of a square of a 20 um grid already lies 20.0 um from its
+       corners by the Manhattan measure, and the spare report set no limit.
+     - The report judges every register at 20.0 um between cell centres and
+       fails above it.
+     - the spare report of S25, and ``make spare-report-far``
+   * - H7
+     - minor
+     - The unit power script splits power by unit and cell kind, not by
+       cause.
+     - A table by cell kind with the hold buffers apart, for 2.1 and 3.0
+       (``make power-kinds``).
+     - the power table of the 3.0 run record
+   * - H8
+     - minor
+     - The plan did not say what power recovery does when setup on global
+       routes falls short of the floor.
+     - The step is skipped, and the route log and the run record say so.
+     - the route stage's power-recovery line and the 3.0 run record

@@ -289,6 +289,25 @@ with the 2.1 views. The used spare flop stays in its chain at its place, so
 the chains keep their lengths and inversions, but it now holds the sequence
 bit, and the test patterns need the 2.1 netlist.
 
+Release 3.0
+-----------
+
+Release 3.0 replaces release 2.1 as a new base layout with the 2.1 function,
+header bit ``[23]`` included. Its ports, pins and their order, the outline,
+the macros' places, the obstruction of the hand-off LEF, the supply grid and
+the bumps are those of release 2.1 (``make compatibility``), so it takes
+2.1's place at the top with no change to the top's floorplan or routing.
+Every cell is placed and every tree and chain built anew. The top therefore
+re-times its ports and balances its clock with the 3.0 views, and takes the
+chain lengths and inversions and the test patterns from the 3.0 netlist and
+scan check (``make scan-check``). The GDS, LEF, netlists, parasitics,
+resolved constraints and timing views come from the 3.0 database.
+
+The spares keep the plan of release 2.0, 90 clusters with a flop of each
+functional clock in each, and every register lies within 20.0 um of an
+unused spare flop of its clock (``make spare-report``). A later metal-only
+fix starts from the 3.0 database with the stages in ``eco/``.
+
 Known limits
 ------------
 

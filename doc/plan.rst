@@ -1143,6 +1143,341 @@ final DEF with ports, pins, pin order, outline, ``base_layers`` and
 added, removed, resized and moved, and at most 25 nets rerouted. The release
 run records both configurations before the ``--release`` runs (M7).
 
+Release 3.0: hold, setup and power recovery on a new base
+----------------------------------------------------------
+
+Release 3.0 is the next base layout. It carries the release 2.1 function in
+its source and takes back the hold buffers, setup slack and power that the
+2.0 layout spent beyond need and release 2.1 kept. The outline, the ports,
+pins and their order, the macros' places and orientations, the grid and the
+bumps are those of release 2.1, so the block is pin- and
+floorplan-compatible with it. Every cell is placed, every tree built and
+every chain stitched anew. The release run is S25, ``make signoff`` of the
+release commit, and S26, the ``--release`` run on its build.
+
+Waste and its causes
+~~~~~~~~~~~~~~~~~~~~
+
+Of the 2,369 hold buffers in the hold-buffer report of run S18, about 212
+are needed. Chains that no mode or corner needs hold 1,998 of them, and the
+memory inputs hold 642 where 10 are needed. The route stage repaired hold on
+global-route estimates, which read hold short in places. In layout B5 of
+release 2.0, 1,304 of its buffers stood on sinks that kept 0 to 10 ps at
+sign-off without them, and 855 more on sinks that kept over 10 ps.
+
+Setup in ``func`` at SS is +61.7 ps, short of the +78.6 ps of release 1.1.
+The worst path runs from the input ``msg_out_ready`` into
+``u_msg_out.out_space``. Against release 1.2 its port buffer, which the
+place stage held at its first size, costs 11.7 ps, its reference register
+for the input delay arrives 30.1 ps later and its capture register 24.8 ps
+later, and the setup time gives back 4.9 ps. The register paths behind it
+were compared by slack only. Their cause, found for this release, lies in
+the repair margins. The tree stage repaired setup to 10 ps and the route
+stage to 5 ps on their estimates, so no repair worked on a path between
+those margins and the target.
+
+Source
+~~~~~~
+
+The release 2.1 patch is the source, and the function and cycle timing are
+exactly those of release 2.1. ``make roll-in-check`` compares
+``design.json``, ``rtl/``, ``model/``, ``tb/``, ``tests/reference``,
+``tests/align`` and ``tests/sequence`` with the patched copy of release 2.1,
+taken from commit ``00fb578``, and fails on any difference.
+``make roll-in-check-bad`` gives it a changed copy, and CI runs both. The
+sequence bench is the fourth bench of ``dme``, and ``eco/sequence.patch``
+and the ``dme-eco`` configuration are gone. The metal-only stages, which
+release 2.1 last ran, stay in ``eco/`` for the next metal fix, made from the
+3.0 database with its patch named on make's command line. The functional
+ECO stages, which release 1.2 last ran, stay as well.
+
+Hold correlation
+~~~~~~~~~~~~~~~~
+
+The route stage's hold threshold and the ECO stage's margin are measured,
+not assumed (*Hold correlation of release 2.1*). The measurement takes the
+unchanged fixed layout of run S21 and gives each endpoint three hold slacks
+at FF, the route stage's estimate on global routes, the ECO stage's timing
+on extracted wires in each mode, and sign-off's. The threshold of a class is
+the 99th percentile of how far the estimate reads short, in the worse mode,
+rounded to 0.5 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint class
+     - Estimate less extraction, median in ``func``
+     - Estimate short, 99th percentile
+     - Threshold
+   * - input ports
+     - -4.4 ps
+     - 9.5 ps
+     - 9.5 ps
+   * - memory inputs
+     - +1.2 ps
+     - 6.3 ps
+     - 6.5 ps
+   * - scan links on two leaves of one tree
+     - -0.1 ps
+     - 4.3 ps
+     - 4.5 ps
+   * - other scan links
+     - -0.1 ps
+     - 2.1 ps
+     - 2.0 ps
+   * - data pins
+     - 0.0 ps
+     - 9.8 ps
+     - 10.0 ps
+   * - data pins of crossings
+     - -2.3 ps
+     - 10.2 ps
+     - left to the ECO stage
+
+The estimate does not read hold short as a whole, but its error runs both
+ways. The flow takes one threshold, ``ROUTE_HOLD_ERROR``, the 10 ps of the
+data pins. Sign-off lists only its 20 worst hold paths, too few to judge, so
+its full table of each endpoint's worst hold slack served for the margin.
+On the endpoints under 20 ps on extraction, extraction reads at most 3.9 ps
+more slack than sign-off, and the ECO stage's margin, ``HOLD_MARGIN``, is
+4 ps. No endpoint of S21 falls under either setting.
+
+Repair order and hold
+~~~~~~~~~~~~~~~~~~~~~
+
+The flow repairs timing in this order. From the port-buffer step on, no
+step of the route stage takes a path below the floor.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Stage
+     - Timing
+     - Aim
+   * - setup repair
+     - tree
+     - placement estimates
+     - 80 ps, ``CTS_SETUP_MARGIN``
+   * - setup repair
+     - route
+     - global routes
+     - 80 ps, ``ROUTE_SETUP_MARGIN``
+   * - port buffer sizes
+     - route
+     - global routes, SS
+     - ports under the floor, ``SETUP_FLOOR`` of 90 ps
+   * - power recovery
+     - route
+     - global routes
+     - paths above the floor
+   * - input-port hold
+     - route
+     - global routes, SS and FF
+     - ``ROUTE_PORT_HOLD_MARGIN``, -4 ps on the estimate, setup kept at the floor
+   * - other hold
+     - route
+     - global routes, SS and FF
+     - misses deeper than ``ROUTE_HOLD_ERROR``, memory inputs left out, setup
+       kept at the floor
+   * - hold rounds
+     - ECO
+     - extracted wires, FF, ``func`` then ``shift``
+     - 0 ps, then ``HOLD_MARGIN``
+   * - setup check of each round with edits
+     - ECO
+     - extracted wires, ``func`` at SS
+     - no new cell on a path below ``SETUP_TARGET``, 78.6 ps
+
+The route stage repairs hold after its setup repair, the port-buffer step
+and power recovery, so that no later step slows a padded path. It takes the
+input ports first, with both corners timed, and cuts the paths from
+registers and memories for that call alone. The estimate reads their hold
+4.4 ps short in the median, so they are repaired on it to
+``ROUTE_PORT_HOLD_MARGIN``, under the margin, and the ECO stage tops up on
+extracted wires those that still miss it. Repaired to 0 ps on the estimate,
+the ports kept 77 buffers more than the margin needs (layout L6), and 9 at
+-4 ps (layout L7). The stage then pads the other ends only where the
+estimate misses hold by more than its error, to a margin of
+``-ROUTE_HOLD_ERROR``. Neither call gives slack in hand to an end that
+meets its margin. The crossings stay out of the route stage's hold repair,
+as in release 2.0, and so do the memory inputs, whose 5 fF pins slow their
+drivers once no buffer stands in front of them, which the estimate of a
+bare net reads poorly.
+
+The ECO stage repairs the rest on extracted wires, in a round of ``func``
+and a round of ``shift`` at FF, each with its own constraints, first to
+0 ps and then to the margin (``ECO_MARGINS``). The repair estimates its new
+wires before they are routed, and a round straight to the margin put a
+second buffer on 55 memory inputs where one, once routed, kept it (layout
+L8). After each round with edits,
+``flow/eco_setup.tcl`` times ``func`` at SS in a session of its own and
+stops the stage, naming the endpoint, where a new cell takes a path below
+``SETUP_TARGET``, the setup of release 1.1.
+
+The hold-buffer report judges a buffer needed where its sink keeps less than
+``HOLD_MARGIN`` without it, and gives the count at 0 ps beside it. It fails
+above 10% unneeded at the margin or above 1,000 buffers in all, and 400 to
+700 are expected. ``make hold-buffers-bad`` sets the limit in all to 100 and
+must see the report fail.
+
+Setup
+~~~~~
+
+The tree stage and the route stage repair setup to the margins in the
+table of the repair order, so that every path between the old margins and
+the target is worked on. The final stage's extraction read the worst setup
+of run S21 6 ps below sign-off. The
+port buffers stay held, beside their pins. After the route stage's setup
+repair, ``flow/port_buffers.tcl`` takes each port whose worst path keeps
+less than the floor, clears dont_touch on its buffer alone, tries the LVT
+buffer sizes, keeps the one that gives the path most slack at SS and holds
+the buffer again. It writes each port's sizes and slacks before and after.
+``make setup-trace`` gives
+the port path cell by cell with the register paths behind it, so that each
+loss is fixed at its cause.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path, ``func`` at SS, ``make setup-trace``
+     - S21, release 2.1
+     - S25, release 3.0
+   * - ``msg_out_ready`` into ``u_msg_out.out_space``
+     - +61.6 ps
+     - +97.5 ps
+   * - a lane's peak magnitude
+     - +58.1 ps
+     - +105.6 ps
+   * - carrier window lengths from the parser
+     - +55.8 ps
+     - +162.3 ps
+   * - scheduler sweep late flags
+     - +61.6 ps
+     - +95.5 ps
+   * - port buffers resized
+     - none, held at their first size
+     - none needed, every port path kept the floor
+
+Power recovery
+~~~~~~~~~~~~~~
+
+After the port-buffer step, if setup on global routes keeps the floor, the
+route stage downsizes cells on paths with slack above it
+(``flow/power_recovery.tcl``). Each cell whose paths keep 5 ps over the
+floor at SS takes the next smaller LVT cell of its family, and keeps it only
+where every path through the cell, into its data pin and through the
+drivers of its inputs still keeps the floor. A smaller cell is taken only
+where no input pin gets more capacitance. No cell changes threshold: the
+flow reads the LVT libraries and the SLVT tree buffers and no others, and
+no timing, simulation or report script reads an RVT cell, so an RVT cell
+would be one that the scan check and the netlist benches cannot elaborate
+and that the timing sessions treat as a black box. The clock block, the
+tree, the clock gates, the reset synchronizer, the spares, the port buffers
+and the cells between the scan ports and their chains are left alone, and
+so are the flops, whose size moves the clock of every register on their
+leaf. The repair's own power recovery, which the first release candidate
+ran, changed no cell. The step runs before every hold repair, since
+downsizing slows paths. If setup is short of the floor, the step is
+skipped, the route log says so with the setup it found, and the run record
+states it. The route log gives setup on global routes before and after the
+step, 100.2 and 90.2 ps in S25.
+
+The hold buffers of release 2.1 draw 0.37 mW and take 182.4 um2 (*Power and
+area by cell kind, release 2.1*), so most of the saving must come from
+sizing. ``make power-kinds`` splits power at TT and area by cell kind, with
+the hold buffers apart, for 2.1 and 3.0, and the run record holds its table
+(142.61 mW against 143.00 mW in S25, the hold buffers 0.19 mW
+against 0.37 mW).
+
+Spares and scan
+~~~~~~~~~~~~~~~
+
+The spares of release 2.0 stand, 90 clusters of the same mix with a flop of
+each functional clock in each. The spare report now judges every register
+within 20.0 um of an unused spare flop of its own clock, between cell
+centres, and fails above it. ``make spare-report-far``, which CI runs on the
+global placement, gives it a limit that no layout meets. On the 2.1 fixed
+layout 24 ``clk_div4`` registers lay 20.25 to 24.3 um from an unused spare
+flop, and the farthest register of the 2.0 layout lay 19.98 um from one.
+
+The centre of a square of a 20 um grid already lies 20 um from its corners
+by the report's measure, so three rules keep the layout within the limit.
+The grid's pitch across and up is rounded down to whole sites and rows,
+19.98 um. The three flops of a cluster stand one above the other on its
+column's grid point, and a cluster moved across its column to clear a macro
+keeps them on the grid point where they clear it. At the end of placement
+``flow/spare_reach.tcl`` moves the nearest spare flop of a register's clock
+towards any register more than 19.7 um from one and legalizes again, which
+leaves 0.3 um for the moves of later stages. In S25 the step moved
+four spare flops, and the farthest register lies
+19.9 um from a spare flop of its clock.
+
+The chains are stitched anew, and their lengths and inversions come from
+``make scan-check`` (16 chains of 1,137 to 1,887 flops, 28,283 in all, in S25).
+
+Memory clock lead
+~~~~~~~~~~~~~~~~~
+
+The memory clock lead stays open among the sign-off configuration's pending
+items, now with the 3.0 clock report's figure, 14.4 to 26.7 ps at
+SS. The route stage leaves the memory inputs to the ECO stage, so their buffers
+go in late, on extracted wires, and number 139, 52 of them needed at 4 ps, in
+S25.
+
+Compatibility and hand-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make compatibility`` builds release 2.1 from commit ``00fb578`` in a
+folder of its own, and its DEF came out byte-equal to run S21's. It then
+runs the sign-off command's frozen check of ports, pins, pin order and
+outline against that DEF, the floorplan check of the macro places, and the
+comparison of the hand-off LEF pin by pin and of its obstruction. The
+hand-off views come from the 3.0 database. Every tree and chain is new, so a
+top that takes release 3.0 re-times its ports and takes the chain lengths
+and inversions of the 3.0 scan check.
+
+Figures
+~~~~~~~
+
+The release run gives the figures of 3.0 beside those of release 2.1. The
+hold buffers needed in 2.1 are those of the new report on S21's layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S21, release 2.1 (``00fb578``)
+     - S25, release 3.0 (``69a4e6a``)
+   * - hold buffers
+     - 2,369
+     - 714
+   * - hold buffers needed, at the margin and at 0 ps
+     - 506 at 4 ps, 211 at 0 ps
+     - 600 at 4 ps, 349 at 0 ps
+   * - setup in ``func`` at SS
+     - +61.7 ps
+     - +98.5 ps
+   * - worst crossing, setup and hold
+     - +55.8 ps, +5.2 ps
+     - +130.5 ps, +4.6 ps
+   * - workload power at TT
+     - 143.00 mW
+     - 142.61 mW
+   * - placed standard cells with the taps, and their area
+     - 124,749, 19,969.6 um2
+     - 124,138, 19,849.3 um2
+   * - cells and macros over the core
+     - 67.2%
+     - 66.9%
+
+Every target is met but one. Of the 714 hold buffers, 16.0% are unneeded at
+the 4 ps margin, over the 10% target: the repair puts a second buffer on
+memory inputs where the report finds one enough, since it estimates its new
+wires before they are routed. Five changes to the hold repair were tried,
+the best of which gave 12.0% before the downsizing, and the target stays
+open among the sign-off configuration's pending items.
+
 Verification
 ------------
 
@@ -1156,9 +1491,14 @@ while jobs run on that cell and checks that each job used the whole old or
 the whole new word (P1). A third bench (``tests/align``) sends align packets
 and checks each restart edge from the ports (E1, E4). Its seven runs also go
 through the four-state simulator on the RTL and on the final netlist
-(``make align-four-state``, ``make align-four-state-netlist``). Release 2.1
-adds the sequence bench of its patch, whose four runs go through the
-four-state simulator too (``make sequence-four-state``). The sign-off
-command runs the benches on the RTL and on the netlists, coverage and
-mutants, and judges equivalence, crossings, timing in both modes at SS and
-FF, the layout, the grid and the decks.
+(``make align-four-state``, ``make align-four-state-netlist``). A fourth
+bench (``tests/sequence``) checks every report header in full, its sequence
+bit included (Release 2.1). Its four runs go through the four-state
+simulator on the RTL and on the final netlist too
+(``make sequence-four-state``, ``make sequence-four-state-netlist``), and
+must fail on the release 2.0 RTL, whose bit 23 is always 0
+(``make sequence-base-bad``). It is the fourth bench of the sign-off
+configuration, beside the three above. The sign-off command runs the four
+benches on the RTL and on the netlists,
+coverage and mutants, and judges equivalence, crossings, timing in both
+modes at SS and FF, the layout, the grid and the decks.

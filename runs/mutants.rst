@@ -138,3 +138,13 @@ unit, on the push register's reset, which was caught, and none in the
 sequence register or the header's bit 23, so the mutant check says nothing
 about the new logic. The sequence bench's rejection of the release 2.0 RTL
 and netlist is what shows that the benches see the bit.
+
+Release 3.0 rolled-in sources
+-----------------------------
+
+Run C1 drew the mutants from the rolled-in sources, which equal the 2.1
+patched copy, with the sequence bench as the fourth bench. It caught 29 of
+30 over all modules and 18 of 20 in control logic, and the survivors are
+again 14, 92 and 97. The one mutant in the report unit is the push
+register's reset, caught, and no mutant was drawn in the sequence register
+or the header's bit 23. S25 drew the same set on the release commit.

@@ -23,11 +23,12 @@ sdc = ["constraints/dme_func.sdc"]
 name = "shift"
 sdc = ["constraints/dme_shift.sdc"]
 
-# release 1.1 power goal
-# Workload power at TT, with the reference table's taps held still, against 164.6 mW in release 1.0.
+# power goal
+# Workload power at TT, with the reference table's taps held still, below release 2.1's 143.00 mW, which
+# also keeps release 1.1's goal of 150 mW against 164.6 mW in release 1.0.
 [[goal]]
 figure = "power_mw"
-max = 150
+max = 143.0
 
 # reset
 [[crossing]]
