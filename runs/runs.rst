@@ -480,11 +480,72 @@ the placed standard cells without taps and macros.
      - 0
      - 38,509
      - 116,722
+   * - L1 to L12, trial layouts of release 3.0
+     - ``release_3_0.rst``
+     - final layout, hold-buffer and spare reports
+     - +41.4 (L1) to +99.1 (flow, func)
+     - 0
+     - met (flow, FF)
+     - 0
+     - 0
+     - 38,509
+     - 116,111 to 116,178
+   * - C1 to C3, sign-off checks of the rolled-in source, L1 and L7
+     - ``release_3_0.rst``
+     - C1 source checks passed; C2 and C3 power and slack passed
+     - +54.7 (L1), +99.5 (L7, func)
+     - 0
+     - +4.9, +1.65 (FF)
+     - 0
+     - 0
+     - 38,509
+     - 116,178
+   * - S24, ``make signoff`` of the first release 3.0 candidate
+     - ``release_3_0.rst``
+     - SIGNOFF PASS for ``dme``, every script but the hold-buffer report
+     - +100.6 (func)
+     - 0
+     - +2.2 (func and shift, FF)
+     - 0
+     - 0
+     - 38,509
+     - 116,178
+   * - S25, ``make signoff`` of release 3.0
+     - ``release_3_0.rst``
+     - SIGNOFF PASS for ``dme``, every script but the hold-buffer report
+     - +98.5 (func)
+     - 0
+     - +1.9 (func and shift, FF)
+     - 0
+     - 0
+     - 38,509
+     - 116,111
+   * - S26, ``--release`` run of release 3.0
+     - ``release_3_0.rst``
+     - SIGNOFF PASS under the release bars, record included
+     - +98.5 (func)
+     - 0
+     - +1.9 (func and shift, FF)
+     - 0
+     - 0
+     - 38,509
+     - 116,111
+   * - K3, compatibility of release 3.0 with release 2.1
+     - ``release_3_0.rst``
+     - frozen, macro and LEF checks passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 38,509
+     - 116,111
 
 The lane count at first synthesis is in ``lane_count.rst``.
-``signoff.csv`` holds the figures of run S21 for ``dme`` and ``dme-eco``,
-written by the sign-off command's ``--record``; its ``dme`` rows equal those
-of S18. ``routed_2_1.png`` and ``fix_2_1.png`` are pictures of S21's fixed
+``signoff.csv`` holds the figures of run S25 for ``dme``, written by the
+sign-off command's ``--record``. ``routed_3_0.png``, ``units_3_0.png`` and
+``spares_3_0.png`` are the pictures of S25's final layout, written by
+``make record-release-pictures``. ``routed_2_1.png`` and ``fix_2_1.png`` are pictures of S21's fixed
 layout, drawn by ``make record-fix-pictures``' scripts at the commit after
 the release commit, which hides the layers in the fix picture. ``routed_2_0.png``, ``units_2_0.png`` and
 ``spares_2_0.png`` are the pictures of S18's final layout, written by
