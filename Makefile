@@ -1,7 +1,8 @@
 include flow/config.mk
 include tools/tools.mk
 
-BUILD ?= build
+# Each grade builds in a folder of its own, dme in build itself.
+BUILD ?= $(if $(filter dme,$(GRADE)),build,build/$(GRADE))
 export BUILD_DIR := $(abspath $(BUILD))
 SYNTH_DIR ?= $(BUILD)/synth
 export SYNTH_DIR := $(abspath $(SYNTH_DIR))
@@ -31,8 +32,9 @@ define stamp
   $$(diff $@ $@.next 2>/dev/null | sed -n 's/^> \([^= ]*\)=.*/\1/p; s/^> [0-9a-f]\{64\}  //p'); mv $@.next $@; fi
 endef
 
-LAYOUT_SETTINGS = lay_out DESIGN_TOP LIB_FILES PLATFORM_DIR
-SYNTH_SETTINGS = synthesize THREADS DESIGN_TOP LANE_COUNT LIB_FILES SDC_DIR SYNTH_DONT_USE_CELLS SYNTH_EFFORT
+LAYOUT_SETTINGS = lay_out DESIGN_TOP LIB_FILES PLATFORM_DIR CLOCK_PERIOD FLOW_SCAN_PORTS_FUNC
+SYNTH_SETTINGS = synthesize THREADS DESIGN_TOP LANE_COUNT LIB_FILES SDC_DIR SYNTH_DONT_USE_CELLS SYNTH_EFFORT CLOCK_PERIOD \
+  FLOW_SCAN_PORTS_FUNC
 FLOORPLAN_SETTINGS = $(LAYOUT_SETTINGS) THREADS LEF_FILES DONT_USE_CELLS PLACE_SITE TAP_CELL TAP_DISTANCE \
   CORE_UTILIZATION CORE_ASPECT CORE_ASPECT_MAX CORE_MARGIN CORE_ROWS CORE_SITES MACRO_PLACE_HALO \
   MACRO_PIN_KEEPOUT MACRO_ORIENTATION INGRESS_WIDTH BANK_SELECT_WIDTH RSRP_UPDATE_WIDTH EAST_BAND_WIDTH \
@@ -60,7 +62,7 @@ ci-flow: global
 
 $(BUILD_DIR)/synth/stand_in.sdc:
 	mkdir -p $(@D)
-	echo 'create_clock -name clk_ref -period 904.2 [get_ports clk_ref]' > $@
+	echo 'create_clock -name clk_ref -period $(CLOCK_PERIOD) [get_ports clk_ref]' > $@
 
 $(STAMP_DIR)/$(notdir $(SYNTH_DIR)): $(RTL_FILES) $(CONSTRAINT_INPUTS) tools/synth.tcl flow/config.mk design.json FORCE
 	$(call stamp,$(SYNTH_SETTINGS))
@@ -120,7 +122,7 @@ equivalence: $(BUILD)/global/$(DESIGN_TOP).odb
 	$(MAKE) -f tools/equivalence.mk run
 
 early: $(BUILD)/place/$(DESIGN_TOP).odb
-	signoff run signoff/dme.toml --early $(BUILD)/place/$(DESIGN_TOP).def
+	signoff run signoff/$(GRADE).toml --early $(BUILD)/place/$(DESIGN_TOP).def
 
 # The committed pictures of a base release are its final layout, reduced, coloured by unit and with its
 # spares, named by RELEASE_PICTURES, for example 3_0.
@@ -271,3 +273,37 @@ power-kinds-bad: power-kinds-input
 	! $(call power_kinds,$(KINDS_NETLIST) $(KINDS_OUTPUT:.rst=_short.tsv)) > $(KINDS_OUTPUT:.rst=_bad.log) 2>&1
 	grep -E '^unit_size: .*_short\.tsv:[0-9]+: cannot read' $(KINDS_OUTPUT:.rst=_bad.log)
 	@echo "power kinds bad input: rejected"
+
+# release 3.0 layout under dme
+# The dme level of release 3.1 must be the release 3.0 layout of run S25, whose final DEF's checksum is
+# committed in runs/. A copy of the DEF with one placement changed must fail the comparison.
+RELEASE_3_0_CHECKSUM = runs/release_3_0_final_def.sha256
+DME_FINAL_DEF = build/final/$(DESIGN_TOP).def
+checksum_equal = test "$$(sha256sum < $(1) | cut -d' ' -f1)" = "$$(cut -d' ' -f1 $(2))"
+.PHONY: dme-layout-check dme-layout-check-bad
+
+dme-layout-check:
+	$(call checksum_equal,$(DME_FINAL_DEF),$(RELEASE_3_0_CHECKSUM))
+	@echo "dme layout: final DEF equal to release 3.0's by checksum"
+
+dme-layout-check-bad:
+	mkdir -p build/layout_check
+	sed '0,/ PLACED ( \([0-9]*\) /s// PLACED ( 1\1 /' $(DME_FINAL_DEF) > build/layout_check/moved.def
+	test "$$(diff $(DME_FINAL_DEF) build/layout_check/moved.def | grep -c '^>')" = 1
+	! $(call checksum_equal,build/layout_check/moved.def,$(RELEASE_3_0_CHECKSUM))
+	@echo "dme layout check bad input: rejected"
+
+# compatibility of the grade with release 3.0
+# The grade's final layout keeps the ports, pins, pin order and outline of dme's, the macro places by the
+# floorplan check, and its hand-off LEF equals dme's pin by pin with its obstruction.
+GRADE_BASE = build
+.PHONY: grade-compatibility
+
+grade-compatibility:
+	test "$(GRADE)" != dme
+	test -f $(GRADE_BASE)/final/$(DESIGN_TOP).def -a -f $(GRADE_BASE)/handoff/$(DESIGN_TOP).lef
+	signoff run signoff/$(GRADE)_compatibility.toml --only frozen
+	python3 scripts/check_floorplan.py $(BUILD)/place/$(DESIGN_TOP).def --netlist $(SYNTH_DIR)/$(DESIGN_TOP).v \
+	  --settings flow/config.mk --macros-of $(GRADE_BASE)/final/$(DESIGN_TOP).def
+	python3 scripts/lef_compare.py $(GRADE_BASE)/handoff/$(DESIGN_TOP).lef $(HANDOFF)/$(DESIGN_TOP).lef
+	@echo "hand-off LEF: every pin and the obstruction equal to release 3.0's"

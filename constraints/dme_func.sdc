@@ -1,7 +1,8 @@
 set_units -time ps -capacitance fF
 
 # clk_ref
-set ref_period 904.2
+# The period comes from the level: its sign-off mode or the flow's grade settings.
+set ref_period $::env(CLOCK_PERIOD)
 create_clock -name clk_ref -period $ref_period [get_ports clk_ref]
 
 # divided clocks

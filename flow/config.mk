@@ -1,4 +1,18 @@
 export DESIGN_TOP = dme_top
+
+# speed grade
+# GRADE names the level to build, dme at 1105.92 MHz unless dme-1229 is given. The clk_ref period in ps is
+# the functional mode's CLOCK_PERIOD in the level's sign-off configuration. The grade's own settings, in
+# its file at the end, replace those below.
+GRADE ?= dme
+export CLOCK_PERIOD := $(shell python3 scripts/grade_period.py signoff/$(GRADE).toml)
+ifeq ($(CLOCK_PERIOD),)
+$(error no clk_ref period for the grade $(GRADE))
+endif
+export BENCH_PERIOD := $(shell awk 'BEGIN { print $(CLOCK_PERIOD) / 1000 }')
+export FLOW_SCAN_PORTS_FUNC = 0
+export REPAIR_SLVT = 0
+export ECO_TRIM = 0
 export LANE_COUNT ?= 6
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
@@ -107,3 +121,8 @@ export ECO_MARGINS ?= 0 $(HOLD_MARGIN)
 export SETUP_TARGET ?= 78.6
 # Farthest distance from a register to a spare flop of its clock, between cell centres, in um.
 export SPARE_REACH = 20.0
+
+# grade settings
+ifneq ($(GRADE),dme)
+include flow/$(GRADE).mk
+endif

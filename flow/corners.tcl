@@ -3,7 +3,10 @@
 # memories' single view serves both corners. The clock tree's buffers are SLVT.
 set library_folder [file dirname [lindex $::env(LIB_FILES) 0]]
 set tree_library asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz
-set slow_libraries [concat $::env(LIB_FILES) [list $library_folder/$tree_library]]
+set slow_libraries $::env(LIB_FILES)
+if {"$library_folder/$tree_library" ni $slow_libraries} {
+  lappend slow_libraries $library_folder/$tree_library
+}
 set fast_libraries [lmap lib $slow_libraries {string map {_SS_ _FF_} $lib}]
 foreach lib [concat $slow_libraries $fast_libraries] {
   if {$lib ni $::env(LIB_FILES)} {

@@ -2,7 +2,9 @@ source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/corners.tcl
 define_flow_scenes
 read_db $::env(BUILD_DIR)/place/$top.odb
-read_lef -library $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+if {[[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] eq "NULL"} {
+  read_lef -library $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+}
 read_tree_constraints
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-M7
@@ -117,7 +119,9 @@ set ::clock_tree_built 1
 read_tree_constraints
 estimate_parasitics -placement
 repair_design
+allow_slvt 1
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
+allow_slvt 0
 
 # Repair hold only once global routing gives the wires. On layout R2 a repair here, on placement
 # estimates and a 10 ps margin, added 6,447 buffers, of which 830 were still needed after routing.

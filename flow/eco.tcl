@@ -24,6 +24,11 @@ read_sdc [file dirname $::env(SDC_FILE)]/dme_$mode.sdc
 # and 4 ps gave 12.2% (layout L10).
 set hold_margin [lindex $::env(ECO_MARGINS) [expr {$round - 1}]]
 
+# The round after the hold trim pass repairs whatever the pass left under the full margin.
+if {$hold_margin eq ""} {
+  set hold_margin $::env(HOLD_MARGIN)
+}
+
 # extracted timing
 # Extraction drops the router's metal patches from the database in memory, so a round without edits
 # leaves the stage's files as they are, and one with edits writes them before extracting again.

@@ -7,7 +7,11 @@ set root [file dirname [file dirname [file normalize [info script]]]]
 # Setup after a hold round is timed as sign-off times it, one mode and corner in a session, on extracted
 # wires. A cell that the round added and that takes a path below the target stops the stage.
 set library_folder [file dirname [lindex $::env(LIB_FILES) 0]]
-foreach lib [concat $::env(LIB_FILES) [list $library_folder/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz]] {
+set libraries $::env(LIB_FILES)
+if {"$library_folder/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz" ni $libraries} {
+  lappend libraries $library_folder/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz
+}
+foreach lib $libraries {
   read_liberty $lib
 }
 read_db $::env(BUILD_DIR)/eco/$top.odb

@@ -7,6 +7,7 @@ read_verilog $::env(NETLIST)
 link_design $top
 read_constraints
 set_dont_use $::env(DONT_USE_CELLS)
+allow_slvt 0
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 read_stage scan
 set_dont_use $::env(DONT_USE_CELLS)
+allow_slvt 0
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # global placement

@@ -9,7 +9,11 @@ set source_sdc constraints/dme_$mode.sdc
 
 # one corner, one mode
 set library_folder [file dirname [lindex $::env(LIB_FILES) 0]]
-foreach lib [concat $::env(LIB_FILES) [list $library_folder/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz]] {
+set libraries $::env(LIB_FILES)
+if {"$library_folder/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz" ni $libraries} {
+  lappend libraries $library_folder/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz
+}
+foreach lib $libraries {
   read_liberty [string map [list _SS_ _${corner}_] $lib]
 }
 read_db $final_dir/$top.odb

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 read_stage global
 set_dont_use $::env(DONT_USE_CELLS)
+allow_slvt 0
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # ties and ports
@@ -38,7 +39,9 @@ repair_design
 # Clocks are still ideal here, so hold is repaired after the clock tree.
 detailed_placement
 estimate_parasitics -placement
+allow_slvt 1
 repair_timing -setup -repair_tns 100
+allow_slvt 0
 
 # detailed placement
 detailed_placement

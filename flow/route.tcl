@@ -37,7 +37,9 @@ foreach launch {clk_ref clk_div2 clk_div4} {
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
+allow_slvt 1
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
+allow_slvt 0
 source $flow_dir/port_buffers.tcl
 
 # power recovery

@@ -34,6 +34,21 @@ proc read_stage {stage} {
   read_constraints
 }
 
+# setup repair cells
+# A grade with REPAIR_SLVT at 1 lets the setup repairs take SLVT logic cells, and every other step keeps to
+# LVT. The SLVT flops and clock gates are never read.
+proc allow_slvt {allow} {
+  if {!$::env(REPAIR_SLVT)} {
+    return
+  }
+  if {$allow} {
+    unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+    set_dont_use $::env(DONT_USE_CELLS)
+  } else {
+    set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+  }
+}
+
 # Worst setup slack of the session in ps, the time unit of the constraints.
 proc worst_setup_slack {} {
   set paths [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack]

@@ -10,7 +10,7 @@ set classes {functional scan}
 set skew_limit 80.0
 
 # The plan gives every crossing one clk_ref period. A smaller budget serves to show that the report fails.
-set budget 904.2
+set budget $::env(CLOCK_PERIOD)
 if {[info exists ::env(CROSSING_BUDGET)]} {
   set budget $::env(CROSSING_BUDGET)
 }
@@ -48,7 +48,11 @@ proc endpoint_class {path} {
 if {[info exists ::env(REPORT_CORNER)]} {
   set corner $::env(REPORT_CORNER)
   set library_folder [file dirname [lindex $::env(LIB_FILES) 0]]
-  foreach lib [concat $::env(LIB_FILES) [list $library_folder/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz]] {
+  set libraries $::env(LIB_FILES)
+  if {"$library_folder/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz" ni $libraries} {
+    lappend libraries $library_folder/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz
+  }
+  foreach lib $libraries {
     read_liberty [string map [list _SS_ _${corner}_] $lib]
   }
   read_db $final_dir/$top.odb

@@ -73,7 +73,11 @@ proc read_figures {path} {
 # full netlist
 # The hand-off netlist and parasitics, timed with the resolved constraints or with the port context.
 if {$side eq "netlist"} {
-  foreach lib [concat $::env(LIB_FILES) [list $library_folder/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz]] {
+  set libraries $::env(LIB_FILES)
+  if {"$library_folder/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz" ni $libraries} {
+    lappend libraries $library_folder/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz
+  }
+  foreach lib $libraries {
     read_liberty [string map [list _SS_ _${corner}_] $lib]
   }
   read_verilog $handoff_dir/$top.v

@@ -5,6 +5,42 @@ patience = 2
 # timed with one clk_ref period, so they form one synchronous domain for the crossing search.
 related_clocks = [["clk_ref", "clk_div2", "clk_div4"]]
 
+# reference writes against running jobs
+# The second bench writes a cell's reference word while its SSS candidate jobs run, at 128 consecutive delays
+# for two words, and checks that each job used the whole old or the whole new word. The last run is short.
+[[extra_bench]]
+top = "dme_reference_tb"
+files = ["tb/models/fakeregfile_128x64.v", "tb/models/fakeram7_256x32.v", "tb/models/synchronizer_flop.sv",
+         "tests/reference/dme_reference_tb.sv"]
+plusargs = [
+  "+cell=0 +word=0 +first=816 +trials=64 +seed=1",
+  "+cell=0 +word=0 +first=880 +trials=64 +seed=2",
+  "+cell=31 +word=7 +first=928 +trials=64 +seed=3",
+  "+cell=31 +word=7 +first=992 +trials=64 +seed=4",
+  "+cell=13 +word=3 +first=850 +trials=4 +group=4 +seed=5",
+]
+
+# align packet
+# The third bench sends align packets from the interface specification alone and checks each restart
+# edge from the ports: in each clk_div4 phase, masks, pairs, neighbours in the queue and the RSSI
+# windows, the first edge after reset, behind a sweep and a stalled report, and through the workload.
+[[extra_bench]]
+top = "dme_align_tb"
+files = ["tb/models/fakeregfile_128x64.v", "tb/models/fakeram7_256x32.v", "tb/models/synchronizer_flop.sv",
+         "model/dme_model.sv", "tests/align/dme_align_tb.sv"]
+plusargs = ["+test=phases", "+test=masks", "+test=pairs", "+test=neighbours", "+test=first_edge",
+            "+test=queued", "+test=workload"]
+
+# report sequence bit
+# The fourth bench sends reports of every kind and an unknown kind from the interface specification alone,
+# back to back behind a stalled outbound channel, around counters clears and through resets in mid-run,
+# and checks every header in full.
+[[extra_bench]]
+top = "dme_sequence_tb"
+files = ["tb/models/fakeregfile_128x64.v", "tb/models/fakeram7_256x32.v", "tb/models/synchronizer_flop.sv",
+         "tests/sequence/dme_sequence_tb.sv"]
+plusargs = ["+test=kinds", "+test=stalled", "+test=clear", "+test=reset"]
+
 # memories
 [[macro]]
 name = "fakeregfile_128x64"
@@ -14,29 +50,12 @@ model = ["tb/models/fakeregfile_128x64.v"]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.v"]
 
-# modes
-[[mode]]
-name = "func"
-sdc = ["constraints/dme_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/dme_shift.sdc"]
-
-# power goal
-# Workload power at TT, with the reference table's taps held still, below release 2.1's 143.00 mW, which
-# also keeps release 1.1's goal of 150 mW against 164.6 mW in release 1.0.
-[[goal]]
-figure = "power_mw"
-max = 143.0
-
 # reset
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n is asserted asynchronously and released through the two-flop reset synchronizer on clk_ref"
-
 
 # scan
 [[inserted]]

@@ -2,7 +2,7 @@
 
 module reset_tb;
 
-  localparam realtime PERIOD = 0.9042;
+  realtime period = 0.9042;
   localparam int RESET_CYCLES = 4;
   localparam int KNOWN_BY = 16;
   localparam int RUN_CYCLES = 100;
@@ -40,7 +40,9 @@ module reset_tb;
     .scan_out      (scan_out)
   );
 
-  always #(PERIOD / 2) clk_ref = ~clk_ref;
+  // clk_ref at the grade's period
+  initial void'($value$plusargs("period_ns=%f", period));
+  always #(period / 2) clk_ref = ~clk_ref;
 
   // clk_ref edges that see rst_n high
   int high_edges = 0;
