@@ -23,7 +23,7 @@ ALIGN_NETLIST_RUNS = $(addprefix align-netlist-,$(ALIGN_RUNS))
 # line. A run stopped after ALIGN_SECONDS is reported as a time-out.
 define align_run
 start=$$(date +%s.%N); \
-timeout $(ALIGN_SECONDS) $(simulate) $(CELL_MODELS) $(1) $(ALIGN_MODEL) $(2) --top dme_align_tb +test=$(3) \
+timeout $(ALIGN_SECONDS) $(simulate) $(CELL_MODELS) $(1) $(ALIGN_MODEL) $(2) --top dme_align_tb +test=$(3) +period_ns=$(BENCH_PERIOD) \
   > $(4) 2>&1; \
 status=$$?; seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 if [ $$status = 0 ] && [ "$$(tail -n 1 $(4))" = "BENCH PASS" ] && ! grep -q '^ERROR' $(4); then result=pass; \

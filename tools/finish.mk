@@ -4,7 +4,7 @@ STREAM = klayout
 measure = $(LAYOUT) -threads $(REPORT_THREADS) -exit
 FINISH_INPUTS = $(STAGE_INPUTS) flow/corners.tcl flow/check_supply.tcl flow/report_timing.tcl
 FINISH_SETTINGS = $(LAYOUT_SETTINGS) ROUTE_THREADS DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_SETUP_MARGIN \
-  ROUTE_SETUP_MARGIN SETUP_FLOOR ROUTE_HOLD_ERROR ROUTE_PORT_HOLD_MARGIN HOLD_MARGIN ECO_MARGINS SETUP_TARGET
+  ROUTE_SETUP_MARGIN SETUP_FLOOR ROUTE_HOLD_ERROR ROUTE_PORT_HOLD_MARGIN HOLD_MARGIN ECO_MARGINS SETUP_TARGET REPAIR_SLVT ECO_TRIM
 FINAL = $(BUILD)/final/$(DESIGN_TOP)
 export LAYOUT_STAGE ?= final
 export CROSSING_NAMED
@@ -40,27 +40,44 @@ $(BUILD)/route/$(DESIGN_TOP).odb: $(STAMP_DIR)/route
 	cat $(@D)/global_timing.rpt
 
 $(STAMP_DIR)/eco: $(BUILD)/route/$(DESIGN_TOP).odb $(FINISH_INPUTS) $(wildcard $(dir $(SDC_FILE))dme_*.sdc) \
-  flow/eco.tcl flow/eco_setup.tcl FORCE
+  flow/eco.tcl flow/eco_setup.tcl flow/hold_trim.tcl FORCE
 	$(call stamp,$(FINISH_SETTINGS))
 
 # Hold rounds on extracted wires, one for each margin of ECO_MARGINS, the functional mode at FF then
-# shift, each with edits followed by a setup session in the functional mode at SS.
+# shift, each with edits followed by a setup session in the functional mode at SS. With ECO_TRIM at 1, the
+# hold trim pass follows, measured in three sessions, and one more round at the full margin.
 ECO_ROUNDS = $(shell seq $(words $(ECO_MARGINS)))
+TRIM_ROUND = $(words 0 $(ECO_MARGINS))
+define eco_round
+for mode in func shift; do \
+  export ECO_MODE=$$mode ECO_ROUND=$(1); \
+  $(call lay_out,$(ROUTE_THREADS)) flow/eco.tcl > $(@D)/eco_$${mode}_$(1).log 2>&1 \
+    || { tail -30 $(@D)/eco_$${mode}_$(1).log; exit 1; }; \
+  grep -h "^routed:" $(@D)/eco_$${mode}_$(1).log; \
+  if [ -s $(@D)/new_cells_$${mode}_$(1).txt ]; then \
+    $(call lay_out,$(REPORT_THREADS)) flow/eco_setup.tcl > $(@D)/eco_setup_$${mode}_$(1).log 2>&1 \
+      || { grep -h "^eco setup" $(@D)/eco_setup_$${mode}_$(1).log; tail -5 $(@D)/eco_setup_$${mode}_$(1).log; exit 1; }; \
+    grep -h "^eco setup" $(@D)/eco_setup_$${mode}_$(1).log; \
+  fi; \
+done
+endef
+
 $(BUILD)/eco/$(DESIGN_TOP).odb: $(STAMP_DIR)/eco
 	mkdir -p $(@D)
 	rm -f $(@D)/*
 	cp $(BUILD)/route/$(DESIGN_TOP).odb $(BUILD)/route/$(DESIGN_TOP).def $(@D)/
-	for round in $(ECO_ROUNDS); do for mode in func shift; do \
-	  export ECO_MODE=$$mode ECO_ROUND=$$round; \
-	  $(call lay_out,$(ROUTE_THREADS)) flow/eco.tcl > $(@D)/eco_$${mode}_$$round.log 2>&1 \
-	    || { tail -30 $(@D)/eco_$${mode}_$$round.log; exit 1; }; \
-	  grep -h "^routed:" $(@D)/eco_$${mode}_$$round.log; \
-	  if [ -s $(@D)/new_cells_$${mode}_$$round.txt ]; then \
-	    $(call lay_out,$(REPORT_THREADS)) flow/eco_setup.tcl > $(@D)/eco_setup_$${mode}_$$round.log 2>&1 \
-	      || { grep -h "^eco setup" $(@D)/eco_setup_$${mode}_$$round.log; tail -5 $(@D)/eco_setup_$${mode}_$$round.log; exit 1; }; \
-	    grep -h "^eco setup" $(@D)/eco_setup_$${mode}_$$round.log; \
-	  fi; \
-	done; done
+	for round in $(ECO_ROUNDS); do $(call eco_round,$$round); done
+	if [ "$(ECO_TRIM)" = 1 ]; then \
+	  for session in func_FF shift_FF func_SS; do \
+	    TRIM_STEP=measure TRIM_MODE=$${session%_*} TRIM_CORNER=$${session#*_} $(call lay_out,$(REPORT_THREADS)) \
+	      flow/hold_trim.tcl > $(@D)/trim_$$session.log 2>&1 || { tail -20 $(@D)/trim_$$session.log; exit 1; }; \
+	    grep -h "^hold trim" $(@D)/trim_$$session.log; \
+	  done; \
+	  TRIM_STEP=apply $(call lay_out,$(ROUTE_THREADS)) flow/hold_trim.tcl > $(@D)/trim_apply.log 2>&1 \
+	    || { tail -20 $(@D)/trim_apply.log; exit 1; }; \
+	  grep -h "^hold trim" $(@D)/trim_apply.log; \
+	  $(call eco_round,$(TRIM_ROUND)); \
+	fi
 	touch $@
 	cat $(@D)/hold_*.rpt
 
@@ -125,7 +142,10 @@ crossing-report: $(REPORT_LAYOUT).odb
 	    > $(REPORT_DIR)/crossing_report_$$corner.log 2>&1 || status=1; \
 	done; \
 	$(measure) scripts/crossing_report.tcl > $(REPORT_DIR)/crossing_report.log 2>&1 || status=1; \
-	cat $(REPORT_DIR)/crossing_report.rst; exit $$status
+	cat $(REPORT_DIR)/crossing_report.rst; \
+	grep -q "period, $$(printf %.1f $(CLOCK_PERIOD)) ps" $(REPORT_DIR)/crossing_report.rst \
+	  || { echo "crossing report: budget is not the grade's period of $(CLOCK_PERIOD) ps"; status=1; }; \
+	exit $$status
 
 # A budget of 400 ps must fail the report on the divided-clock pairs.
 crossing-report-bad: $(REPORT_LAYOUT).odb
@@ -142,22 +162,34 @@ crossing-report-bad: $(REPORT_LAYOUT).odb
 finish-reports: clock-report crossing-report
 
 # sign-off from a clean checkout
-# The base is built to GDS with its pictures, the sign-off command runs on it, then the layout scripts on its
-# final layout and the benches' four-state runs on its netlist. Every check and script runs, and the target
-# fails at the end if any of them failed. The run writes its figures to runs/signoff.csv, which is committed
-# with the run's record. The functional and metal-only ECO stages of tools/patch.mk and tools/metal.mk are
-# not part of it.
+# Both levels are built and signed in turn, dme then the 1228.8 MHz grade. For each, the flow runs to GDS
+# with its pictures, the sign-off command runs on it, then the layout scripts on its final layout and the
+# benches' four-state runs on its netlist. dme must then be the release 3.0 layout by its DEF checksum, and
+# the grade keep its pins, outline, macros and LEF. Every check and script runs, and the target fails at the
+# end if any of them failed. Each level's run writes its figures to runs/signoff.csv, which is committed with
+# the run's record. The functional and metal-only ECO stages of tools/patch.mk and tools/metal.mk are not
+# part of it.
 SIGNOFF_FLAGS ?= --record -j 8
+SIGNOFF_LEVELS = dme dme-1229
 signoff:
+	status=0; \
+	for level in $(SIGNOFF_LEVELS); do $(MAKE) signoff-level GRADE=$$level || status=1; done; \
+	$(MAKE) dme-layout-check dme-layout-check-bad || status=1; \
+	$(MAKE) grade-compatibility GRADE=dme-1229 || status=1; \
+	exit $$status
+
+.PHONY: signoff-level
+signoff-level:
 	$(MAKE) clean clean-finish clean-handoff clean-metal
 	$(MAKE) gds route-picture unit-picture
 	status=0; \
-	signoff run signoff/dme.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(GRADE).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) crossing-report CROSSING_NAMED='u_energy.align_restart* u_report.header_sequence*' || status=1; \
+	$(MAKE) crossing-report-bad || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) hold-buffers || status=1; \
-	$(MAKE) hold-correlation SIGNOFF_TIMING=$(BUILD)/signoff/dme/timing || status=1; \
+	$(MAKE) hold-correlation SIGNOFF_TIMING=build/signoff/$(GRADE)/timing || status=1; \
 	$(MAKE) hold-buffers-bad || status=1; \
 	$(MAKE) vt-share || status=1; \
 	$(MAKE) scan-check xcheck CHECK_NETLIST=$(FINAL).v || status=1; \
@@ -180,3 +212,22 @@ setup-trace: $(REPORT_LAYOUT).odb
 	REPORT_CORNER=SS $(measure) scripts/setup_trace.tcl > $(REPORT_DIR)/setup_trace_SS.log 2>&1 \
 	  || (tail -5 $(REPORT_DIR)/setup_trace_SS.log; exit 1)
 	grep -h "^setup trace" $(REPORT_DIR)/setup_trace_SS.log
+
+# baseline of a grade on an earlier layout
+# The final layout of BASELINE_BUILD with the extracted wires of its sign-off run, timed with this grade's
+# constraints in both modes at SS and FF, by clock, crossing and port class, with the worst path of each.
+BASELINE_BUILD ?= build
+BASELINE_SIGNOFF ?= build/signoff/dme
+BASELINE_DIR = $(BUILD)/baseline
+.PHONY: grade-baseline
+grade-baseline:
+	mkdir -p $(BASELINE_DIR)
+	status=0; \
+	for mode in func shift; do for corner in SS FF; do \
+	  REPORT_MODE=$$mode REPORT_CORNER=$$corner BASELINE_DIR=$(abspath $(BASELINE_DIR)) \
+	    BASELINE_ODB=$(abspath $(BASELINE_BUILD))/final/$(DESIGN_TOP).odb \
+	    BASELINE_SPEF_DIR=$(abspath $(BASELINE_SIGNOFF))/parasitics \
+	    $(measure) scripts/grade_baseline.tcl > $(BASELINE_DIR)/$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep -h "^baseline" $(BASELINE_DIR)/$${mode}_$$corner.log; \
+	done; done; exit $$status
+

@@ -2,7 +2,7 @@
 
 REFERENCE_DIR = $(BUILD)/reference
 REFERENCE_TABLE = rtl/dme_reference_table.sv
-REFERENCE_PERIOD = 0.9042
+REFERENCE_PERIOD = $(BENCH_PERIOD)
 REFERENCE_JOBS ?= 8
 
 # the extra bench's runs, as signoff/dme.toml lists them; the last is the short one for the mutant check

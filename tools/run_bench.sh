@@ -3,7 +3,7 @@ set -eu
 
 cd "$(dirname "$0")/.."
 build=build/bench
-period=0.9042
+period=$(python3 scripts/grade_period.py "signoff/${GRADE:-dme}.toml" | awk '{ print $1 / 1000 }')
 use_poppy=0
 if [ "${1:-}" = "--poppy" ]; then
   use_poppy=1

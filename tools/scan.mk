@@ -21,7 +21,7 @@ trace_chains = python3 tests/scan/chains.py --chains $(SCAN_CHAINS) --scan-in $(
   --scan-out $(SCAN_OUT_PORT) --clock-roots $(CLOCK_ROOTS) $(CHAIN_OPTIONS)
 break_netlist = python3 tests/scan/break_netlist.py $(CHAIN_OPTIONS)
 shift_bench = $(simulate) $(CELL_MODELS) $(MACRO_MODELS) $(1) tests/scan/scan_shift_tb.sv --top scan_shift_tb +chains=$(2)
-reset_bench = $(simulate) $(CELL_MODELS) $(MACRO_MODELS) $(1) tests/scan/reset_tb.sv --top reset_tb
+reset_bench = $(simulate) $(CELL_MODELS) $(MACRO_MODELS) $(1) tests/scan/reset_tb.sv --top reset_tb +period_ns=$(BENCH_PERIOD)
 
 # Each bad-input run must fail with the bench's or the tracer's own verdict, not with a crash or a
 # missing file.

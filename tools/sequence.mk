@@ -30,7 +30,7 @@ SEQUENCE_BASE_RUNS = $(addprefix sequence-base-,$(SEQUENCE_RUNS))
 # and no ERROR line. A run stopped after SEQUENCE_SECONDS is reported as a time-out.
 define sequence_run
 start=$$(date +%s.%N); \
-timeout $(SEQUENCE_SECONDS) $(simulate) $(CELL_MODELS) $(1) $(SEQUENCE_BENCH) --top dme_sequence_tb +test=$(2) \
+timeout $(SEQUENCE_SECONDS) $(simulate) $(CELL_MODELS) $(1) $(SEQUENCE_BENCH) --top dme_sequence_tb +test=$(2) +period_ns=$(BENCH_PERIOD) \
   > $(3) 2>&1; \
 status=$$?; seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 if [ $$status = 0 ] && [ "$$(tail -n 1 $(3))" = "BENCH PASS" ] && ! grep -q '^ERROR' $(3); then result=pass; \
