@@ -514,3 +514,84 @@ last column are recorded in ``runs/``.
        routes falls short of the floor.
      - The step is skipped, and the route log and the run record say so.
      - the route stage's power-recovery line and the 3.0 run record
+
+Release 3.1 findings
+--------------------
+
+Release 3.1 adds the 1228.8 MHz grade ``dme-1229`` beside ``dme``, which
+stays the release 3.0 layout (plan, Release 3.1). One review of the planned
+grade, from the requirements, the plan with its release 3.1 section, the
+3.0 records, constraints, sign-off configurations and make targets, gave
+two serious and four minor findings, and the plan was changed as stated
+before the grade was laid out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 30 28
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - G1
+     - serious
+     - Release 3.0 passes sign-off with one project script failing, the
+       hold-buffer report at 16.0% unneeded, and ``dme`` must rebuild
+       byte-equal to S25, so ``make signoff`` fails on every run. The grade
+       takes the 3.0 hold method at a 7.0 ps margin and would miss the 10%
+       target the same way.
+     - The release needs every project script but the listed rows, and the
+       README says that 3.1 is not fully signed off. The grade adds the
+       hold trim pass on routed and extracted wires, which takes out second
+       buffers on memory inputs whose removal keeps hold at the margin in
+       both modes at FF and setup above the target in ``func`` at SS. A
+       miss of the grade gets a pending row of its own.
+     - the hold-buffer report of the grade's final layout and the status of
+       ``make signoff`` with ``signoff/pending``, in S27
+   * - G2
+     - serious
+     - The crossing report held its budget at 904.2 ps, and the bench and
+       reference scripts and the stand-in constraints held 904.2 ps or
+       0.9042 ns, so a crossing of the grade at 860 ps passes.
+     - Each level's functional mode holds ``CLOCK_PERIOD``, and the
+       constraints, the flow, the crossing report, the benches' scripts,
+       the stand-in constraints and the grade's design description read it.
+       The crossing report fails where its budget line is not the grade's
+       period.
+     - the grade's crossing report and ``make crossing-report-bad`` on the
+       grade's layout, in S27
+   * - G3
+     - minor
+     - The common configuration held ``dme``'s power goal and the modes, and
+       included files cannot override one another, so the grade could
+       neither pass its period to the constraints nor have a goal of its
+       own.
+     - Modes and power goal move into each level's file, and the common
+       file keeps benches, macros, bumps, scan, crossings and coverage.
+     - ``signoff run`` of both levels in S27
+   * - G4
+     - minor
+     - The scan ports are timed against ``clk_ref`` in ``func`` at 40%, and
+       lose 54.2 ps at the faster clock, while the flow's constraints timed
+       them against ``scan_clk`` alone.
+     - The scan ports join the port classes of the baseline, and the
+       grade's flow times them in ``func`` as sign-off does
+       (``FLOW_SCAN_PORTS_FUNC``).
+     - the baseline by group and the grade's setup in ``func`` at SS, in
+       S27
+   * - G5
+     - minor
+     - No checksum of S25's final DEF was committed, so the byte-equal
+       rebuild of ``dme`` had no reference.
+     - ``runs/release_3_0_final_def.sha256`` with ``make dme-layout-check``
+       and a moved cell as its bad input.
+     - both targets in ``make signoff``, in S27
+   * - G6
+     - minor
+     - A second configuration's lock, design, bench, coverage and mutant
+       checks add about 13 minutes to CI, which takes up to 14.7 of its 20.
+     - CI adds the grade's lock check, the check of both design
+       descriptions and ``--early`` on the grade's synthesized netlist, and
+       the README says what it leaves out.
+     - CI time at the release commit

@@ -308,6 +308,29 @@ functional clock in each, and every register lies within 20.0 um of an
 unused spare flop of its clock (``make spare-report``). A later metal-only
 fix starts from the 3.0 database with the stages in ``eco/``.
 
+Release 3.1
+-----------
+
+Release 3.1 hands over two grades of the block. ``dme`` is the release 3.0
+layout, byte for byte (``make dme-layout-check``), for ``clk_ref`` at
+1105.92 MHz. ``dme-1229`` runs ``clk_ref`` at 1228.8 MHz (813.8 ps) and
+drops in for 3.0 with no change to the ports, pins and their order, the
+outline, the macros' places or the obstruction of the hand-off LEF
+(``make grade-compatibility``). The top picks one grade and takes that
+grade's GDS, LEF, netlist, parasitics, resolved constraints and Liberty
+models from its own hand-off folder, ``build/handoff`` for ``dme`` and
+``build/dme-1229/handoff`` for the grade.
+
+The top times the grade with its own Liberty models at 813.8 ps, whose
+insertion delay and port arcs are the grade's. The port budgets keep their
+shares of the period, so the grade's outside delays are 366.2 ps at the
+sample port, 406.9 ps on the message channels, 447.6 ps at the ED flags and
+325.5 ps at the scan ports in the functional mode. The grade's cells and
+trees are laid out anew, so its chain lengths and inversions and its test
+patterns come from its own netlist and scan check. The grade draws more
+than ``dme`` at the same workload, since its clock is faster and it holds
+more SLVT cells; the run record gives the figure.
+
 Known limits
 ------------
 

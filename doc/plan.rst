@@ -1478,6 +1478,193 @@ wires before they are routed. Five changes to the hold repair were tried,
 the best of which gave 12.0% before the downsizing, and the target stays
 open among the sign-off configuration's pending items.
 
+Release 3.1: a 1228.8 MHz speed grade
+-------------------------------------
+
+Release 3.1 adds a second level, ``dme-1229``, that runs the block at
+1228.8 MHz for a modem whose clock generator gives 10 x 122.88 MHz. It
+drops in for release 3.0 pin for pin, with the same source, outline, ports,
+pins and their order, macros and their orientations, grid, bumps, spare plan
+and hand-off LEF with its obstruction. Only the period, the implementation
+settings that the faster clock needs and the layout differ. ``dme`` stays
+the release 3.0 layout, byte for byte.
+
+Function at the faster clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification counts every window and time in samples of a stream, such
+as the 276-sample energy-detect window, the RSSI windows and the DRS period,
+duration and jitter, or in ``clk_ref`` cycles where it says so, as for the
+ED flag latency of at most 16 cycles and the reset lengths. The function and
+the benches are therefore those of ``dme``, and no RTL changes. The nominal
+streams fill 42.5% of the ``clk_ref`` cycles instead of 47.2%, which the
+sample port accepts. The pool evaluates one 128-tap lag per ``clk_ref``
+cycle at either grade, so the throughput goal of 15.8 taps per lane cycle
+stands. No count in ``clk_ref`` cycles was found that stands for a time of
+the specification.
+
+Constraints and budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's limits are the locked ``dme-1229`` limits. Every target but the
+periods is the requirement's, unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``dme``
+     - ``dme-1229``
+   * - ``clk_ref``, ``clk_div2``, ``clk_div4``
+     - 904.2, 1808.4, 3616.8 ps
+     - 813.8, 1627.6, 3255.2 ps
+   * - sample port, 45%
+     - 406.9 ps
+     - 366.2 ps
+   * - message channels, 50%
+     - 452.1 ps
+     - 406.9 ps
+   * - ED flags, 55%
+     - 497.3 ps
+     - 447.6 ps
+   * - scan ports in ``func``, 40%
+     - 361.7 ps
+     - 325.5 ps
+   * - crossing budget, one ``clk_ref`` period
+     - 904.2 ps
+     - 813.8 ps
+
+Each level's functional mode in its sign-off configuration holds the
+``clk_ref`` period in ps as ``CLOCK_PERIOD``. The mode's constraints, the
+flow's constraints and settings (``flow/config.mk`` reads it with
+``scripts/grade_period.py``), the crossing report's one-period budget, the
+benches' four-state runs, the reference and scan reset benches, the
+stand-in constraints and the grade's design description all take it from
+there. ``designs/dme-1229.json`` is ``design.json`` with the grade's period,
+written by ``scripts/grade_design.py``, and CI checks both descriptions
+against their levels. The sign-off command gives the benches and the
+workload the description's first clock. The crossing report fails where its
+budget line is not the grade's period.
+
+The common sign-off configuration keeps what both levels share, the
+benches, macros, bumps, scan, crossings and coverage exclusions. Each
+level's own file holds its modes, with the period, and its power goal. The
+grade's flow times the scan ports in ``func`` against ``clk_ref`` at their
+40% share, as sign-off does (``FLOW_SCAN_PORTS_FUNC``), so that no repair
+leaves them unseen. ``dme`` keeps the constraints it was built with.
+
+Cutting the period by 90.4 ps takes that much from every ``clk_ref``
+register path and crossing. A port path loses only the part that its share
+leaves inside the block, 49.7 ps at the sample port, 45.2 ps on the message
+channels, 40.7 ps at the ED flags and 54.2 ps at the scan ports in
+``func``. Paths inside ``clk_div2`` lose 180.8 ps and paths inside
+``clk_div4`` 361.6 ps.
+
+Baseline
+~~~~~~~~
+
+Run V1 times the release 3.0 layout of S25, with sign-off's extracted wires,
+by the grade's constraints in both modes at SS and FF, by group
+(``make grade-baseline``, *Baseline of release 3.0 at 1228.8 MHz*). Every
+group meets setup and hold. The least setup is +12.5 ps on ``clk_ref``
+register paths, a scheduler sweep's span compare through a 20-bit carry
+chain, then +48.5 ps from ``clk_div4`` into ``clk_ref``, +54.6 ps at the
+message inputs, +65.8 ps at the scan inputs in ``func`` and +75.1 ps inside
+``clk_div2``. The accumulator update, from an RSRP bank's read data through
+the 48-bit add into its write data, keeps +208.1 ps, and the buffer reads
++381.8 ps. The divided domains and the crossings kept far more than
+the plan's worst case, because the 3.0 repair stopped at 80 ps only on the
+paths that needed it.
+
+The baseline decides the settings. No group needs a change of structure,
+and every ``clk_ref`` path sits under the 3.0 margins once the period is cut,
+so the grade keeps the 3.0 flow and repair order and scales its setup
+margins, floor and target by the period. SLVT is allowed where the setup
+repairs work, to let them reach the margins with fewer buffers.
+
+Settings
+~~~~~~~~
+
+The grade's settings are in ``flow/dme-1229.mk`` and replace those of
+``flow/config.mk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - ``dme``
+     - ``dme-1229``
+   * - ``CTS_SETUP_MARGIN``, ``ROUTE_SETUP_MARGIN``
+     - 80 ps
+     - 72 ps
+   * - ``SETUP_FLOOR``
+     - 90 ps
+     - 81 ps
+   * - ``SETUP_TARGET``, the ECO stage's guard
+     - 78.6 ps
+     - 70.7 ps
+   * - ``ROUTE_HOLD_ERROR``
+     - 10 ps
+     - 13.5 ps
+   * - ``HOLD_MARGIN``, ``ECO_MARGINS``
+     - 4 ps, 0 then 4 ps
+     - 7.0 ps, 0 then 7.0 ps
+   * - SLVT logic cells in the setup repairs, ``REPAIR_SLVT``
+     - no
+     - at placement, after the tree and on global routes
+   * - hold trim pass, ``ECO_TRIM``
+     - no
+     - after the ECO rounds, then one more round at the margin
+
+Synthesis still maps to LVT. The grade reads the SLVT views of the logic
+cells in every stage and script, and the setup repairs may swap a cell to
+SLVT or insert SLVT buffers. The electrical repairs, hold repair, power
+recovery and the ECO stage keep to LVT, and the SLVT flops and clock gates
+are never read. The plan's share is well under the 25% cap, about 7% with
+the tree's buffers, which were 1.7% of the cells of 3.0. The gate-level
+benches, the scan check and equivalence read the SLVT cells as they read the
+LVT ones.
+
+Hold
+~~~~
+
+Hold follows the 3.0 method with the error and margin that the hold
+correlation measured on the 3.0 layout, 13.5 and 7.0 ps. The 3.0 miss came
+from second buffers on memory inputs, which the repair adds while it
+estimates its first buffer's new wires. After the ECO rounds the grade runs
+the hold trim pass (``flow/hold_trim.tcl``). Three sessions on extracted
+wires, ``func`` and ``shift`` at FF and ``func`` at SS, measure every chain
+of two or more hold buffers whose last one drives memory input pins alone,
+with each buffer's delay on the worst path through it. The pass takes out at
+most one buffer of each chain, the one of least delay among those whose
+slack less their delay keeps the margin in both modes at FF and whose setup
+at SS keeps ``SETUP_TARGET``, and routes the nets again. One more ECO round
+at the full margin in each mode then repairs whatever the pass left short.
+The hold-buffer report, the spare report, ``make scan-check`` and the hold
+correlation run on the grade's own layout.
+
+Power and IR
+~~~~~~~~~~~~
+
+Dynamic power follows the clock, so the grade's workload power at TT is
+expected near 155 mW, 3.0's 142.61 mW with everything but the
+requirement's fixed macro figures scaled by 1.111, plus the leakage of its
+SLVT cells. IR drop rises in proportion and stays well under 3%. The run
+record gives power by cell kind beside 3.0's (``make power-kinds``).
+
+Compatibility and hand-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make grade-compatibility`` runs the sign-off command's frozen check of
+ports, pins, pin order and outline of the grade's final DEF against
+``dme``'s, the floorplan check of the macro places against it, and the
+comparison of the two hand-off LEFs pin by pin and of their obstruction.
+``make dme-layout-check`` compares ``dme``'s final DEF with the checksum of
+S25's, ``runs/release_3_0_final_def.sha256``, and a copy with one cell moved
+must fail it (``make dme-layout-check-bad``). The grade has its own hand-off
+views from its database, its crossing report for the six directed pairs and
+its skew table.
+
 Verification
 ------------
 
