@@ -304,6 +304,6 @@ grade-compatibility:
 	test -f $(GRADE_BASE)/final/$(DESIGN_TOP).def -a -f $(GRADE_BASE)/handoff/$(DESIGN_TOP).lef
 	signoff run signoff/$(GRADE)_compatibility.toml --only frozen
 	python3 scripts/check_floorplan.py $(BUILD)/place/$(DESIGN_TOP).def --netlist $(SYNTH_DIR)/$(DESIGN_TOP).v \
-	  --settings flow/config.mk --macros-of $(GRADE_BASE)/final/$(DESIGN_TOP).def
+	  --settings flow/config.mk flow/$(GRADE).mk --macros-of $(GRADE_BASE)/final/$(DESIGN_TOP).def
 	python3 scripts/lef_compare.py $(GRADE_BASE)/handoff/$(DESIGN_TOP).lef $(HANDOFF)/$(DESIGN_TOP).lef
 	@echo "hand-off LEF: every pin and the obstruction equal to release 3.0's"

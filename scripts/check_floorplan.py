@@ -408,8 +408,9 @@ def check_scan(report, design, masters, settings):
         return any(instance != "PIN" and instance in flops and pin == "D" for instance, pin in loads.get(net, []))
 
     # The last flop of a chain reaches its port through a gate on scan_mode.
-    # Repair may resize the gate, so any drive strength of its cell counts.
-    gate_cell = re.sub(r"x[0-9p]+(_ASAP7.*)$", r"x*\1", settings.get("SCAN_OUT_GATE_CELL", ""))
+    # Repair may resize the gate or, in a grade with SLVT, swap its threshold, so any drive strength and
+    # threshold of its cell counts.
+    gate_cell = re.sub(r"x[0-9p]+(_ASAP7_75t_)\w+$", r"x*\1*", settings.get("SCAN_OUT_GATE_CELL", ""))
     gate_pin = (settings.get("SCAN_OUT_GATE_PINS", "") or " ").split()[0]
 
     chains = []
