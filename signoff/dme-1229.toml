@@ -17,3 +17,10 @@ vars = { CLOCK_PERIOD = "813.8" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/dme_shift.sdc"]
+
+# power goal
+# Workload power at TT at 813.8 ps, held at the figure that the grade's first layout reached, 156.29 mW
+# in run V2, against 142.61 mW of dme at 904.2 ps.
+[[goal]]
+figure = "power_mw"
+max = 156.5
