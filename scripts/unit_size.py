@@ -549,6 +549,11 @@ PHYSICAL_CLASSES = {"CORE WELLTAP": "tap", "CORE SPACER": "fill"}
 
 
 def add_physical_cells(cells, macros):
+    # Area is the LEF's, as sign-off counts it. The kit's Liberty gives the ICG cells 0.70038 um2 against
+    # 0.69984 in their LEF.
+    for name, cell in cells.items():
+        if name in macros and macros[name]["area"] is not None:
+            cell["area"] = macros[name]["area"]
     for name, macro in macros.items():
         kind = PHYSICAL_CLASSES.get(macro["class"])
         if name in cells or kind is None:
