@@ -162,20 +162,22 @@ crossing-report-bad: $(REPORT_LAYOUT).odb
 finish-reports: clock-report crossing-report
 
 # sign-off from a clean checkout
-# Both levels are built and signed in turn, dme then the 1228.8 MHz grade. For each, the flow runs to GDS
+# Both levels are built and signed in turn, the 1228.8 MHz grade then dme. For each, the flow runs to GDS
 # with its pictures, the sign-off command runs on it, then the layout scripts on its final layout and the
 # benches' four-state runs on its netlist. dme must then be the release 3.0 layout by its DEF checksum, and
 # the grade keep its pins, outline, macros and LEF. Every check and script runs, and the target fails at the
 # end if any of them failed. Each level's run writes its figures to runs/signoff.csv, which is committed with
 # the run's record. The functional and metal-only ECO stages of tools/patch.mk and tools/metal.mk are not
 # part of it.
+# The grade goes first, so that its --release run can start while dme is signed. Each level's make starts
+# without this make's SYNTH_DIR, which names dme's synthesis folder and would stand in the grade's.
 SIGNOFF_FLAGS ?= --record -j 8
-SIGNOFF_LEVELS = dme dme-1229
+SIGNOFF_LEVELS = dme-1229 dme
 signoff:
 	status=0; \
-	for level in $(SIGNOFF_LEVELS); do $(MAKE) signoff-level GRADE=$$level || status=1; done; \
+	for level in $(SIGNOFF_LEVELS); do env -u SYNTH_DIR $(MAKE) signoff-level GRADE=$$level || status=1; done; \
 	$(MAKE) dme-layout-check dme-layout-check-bad || status=1; \
-	$(MAKE) grade-compatibility GRADE=dme-1229 || status=1; \
+	env -u SYNTH_DIR $(MAKE) grade-compatibility GRADE=dme-1229 || status=1; \
 	exit $$status
 
 .PHONY: signoff-level
