@@ -548,7 +548,7 @@ before the grade was laid out.
        both modes at FF and setup above the target in ``func`` at SS. A
        miss of the grade gets a pending row of its own.
      - the hold-buffer report of the grade's final layout and the status of
-       ``make signoff`` with ``signoff/pending``, in S27
+       ``make signoff`` with ``signoff/pending``, in S30
    * - G2
      - serious
      - The crossing report held its budget at 904.2 ps, and the bench and
@@ -560,7 +560,7 @@ before the grade was laid out.
        The crossing report fails where its budget line is not the grade's
        period.
      - the grade's crossing report and ``make crossing-report-bad`` on the
-       grade's layout, in S27
+       grade's layout, in S30
    * - G3
      - minor
      - The common configuration held ``dme``'s power goal and the modes, and
@@ -569,7 +569,7 @@ before the grade was laid out.
        own.
      - Modes and power goal move into each level's file, and the common
        file keeps benches, macros, bumps, scan, crossings and coverage.
-     - ``signoff run`` of both levels in S27
+     - ``signoff run`` of both levels in S30
    * - G4
      - minor
      - The scan ports are timed against ``clk_ref`` in ``func`` at 40%, and
@@ -579,14 +579,14 @@ before the grade was laid out.
        grade's flow times them in ``func`` as sign-off does
        (``FLOW_SCAN_PORTS_FUNC``).
      - the baseline by group and the grade's setup in ``func`` at SS, in
-       S27
+       S30
    * - G5
      - minor
      - No checksum of S25's final DEF was committed, so the byte-equal
        rebuild of ``dme`` had no reference.
      - ``runs/release_3_0_final_def.sha256`` with ``make dme-layout-check``
        and a moved cell as its bad input.
-     - both targets in ``make signoff``, in S27
+     - both targets in ``make signoff``, in S30
    * - G6
      - minor
      - A second configuration's lock, design, bench, coverage and mutant

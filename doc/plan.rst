@@ -1665,6 +1665,47 @@ must fail it (``make dme-layout-check-bad``). The grade has its own hand-off
 views from its database, its crossing report for the six directed pairs and
 its skew table.
 
+Figures
+~~~~~~~
+
+The release run S30 gives the grade's figures beside those of release 3.0,
+which ``dme`` keeps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``dme``, S25 (``69a4e6a``)
+     - ``dme-1229``, S30 (``370343c``)
+   * - period
+     - 904.2 ps
+     - 813.8 ps
+   * - setup in ``func`` at SS
+     - +98.5 ps
+     - +101.8 ps
+   * - hold at FF
+     - +1.9 ps
+     - +5.4 ps
+   * - worst crossing, setup and hold
+     - +130.5 ps, +4.6 ps
+     - +126.2 ps, +7.3 ps
+   * - hold buffers, unneeded at the margin
+     - 714, 16.0% at 4 ps
+     - 895, 4.4% at 7.0 ps
+   * - SLVT share
+     - 1.7%
+     - 7.0%
+   * - workload power at TT
+     - 142.61 mW
+     - 156.29 mW
+   * - placed standard cells with the taps, and their area
+     - 124,138, 19,849.3 um2
+     - 121,817, 19,771.3 um2
+
+Every target of the grade is met. Its workload power is 9.6% above 3.0's,
+near the 155 mW planned, and its configuration holds it to a goal of
+156.5 mW.
+
 Verification
 ------------
 

@@ -229,6 +229,76 @@ the configuration of ``0617417``, which the release commit keeps
 unchanged for ``dme``. It gave SIGNOFF PASS with 29 checks under the release
 bars, the record check included (62 min, at four jobs beside S27).
 
+The release run
+---------------
+
+S30, ``make signoff`` of ``370343c`` on a clean clone, signed the grade
+first. Its final DEF came out equal to V2's by checksum, so V2's figures
+are the release's. The sign-off command gave SIGNOFF PASS for
+``dme-1229`` with 28 checks passed and ``--record``, and every project
+script passed on the grade:
+
+::
+
+   SIGNOFF PASS dme-1229: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   clock report func SS: within every limit
+   crossing report: 44 failures                     (bad input at a 400 ps budget)
+   handoff check shift SS: PASS, 154 ports judged, 0 not judged, 4 untimed, largest difference 0.53 ps, tolerance 2 ps
+   hold buffers: 895 in all, 856 needed at 7 ps (350 at 0 ps), 39 unneeded at 7 ps (4.4%): PASS, within 1000 in all and 10% unneeded
+   VT SHARE PASS: SLVT 7.0% of cells (limit 25%)
+   scan flush: PASS
+   spare report: 90 clusters, 1710 cells, 0 failures
+   align bench, four states, build/dme-1229/final/dme_top.v: 7 runs passed
+   sequence bench, four states, build/dme-1229/final/dme_top.v: 4 runs passed
+
+S30 then signed ``dme``: SIGNOFF PASS with 28 checks passed and
+``--record``, whose rows equal S25's, and every project script but the
+hold-buffer report, ``hold buffers: 714 in all, 600 needed at 4 ps (349 at
+0 ps), 114 unneeded at 4 ps (16.0%): FAIL``, the listed row.
+``make dme-layout-check`` found the final DEF equal to release 3.0's and
+rejected its bad input, and ``make grade-compatibility`` passed the frozen
+check (4 of 4 against ``dme``'s final DEF), the floorplan check with all
+20 macros in place and ``lef compare: equal, 161 pins and 1 obstruction,
+in the same order``. The target's status was failure on the listed row
+alone (113 min in all).
+
+S31 ran the sign-off command's ``--release`` on the grade in S30's clone,
+from the moment S30's own run of the grade had passed, beside S30's later
+steps. It gave SIGNOFF PASS
+with 29 checks under the release bars, the record check included, against
+the grade's rows that S30 had written by then (60 min, at four jobs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``dme``, S25 and S30
+     - ``dme-1229``, S30
+   * - setup, ``func`` at SS
+     - +98.5 ps at 904.2 ps
+     - +101.8 ps at 813.8 ps
+   * - hold at FF, both modes
+     - +1.9 ps
+     - +5.4 ps
+   * - worst crossing, setup and hold
+     - +130.5 ps, +4.6 ps
+     - +126.2 ps, +7.3 ps
+   * - hold buffers, unneeded at the margin
+     - 714, 16.0% at 4 ps
+     - 895, 4.4% at 7.0 ps
+   * - SLVT share
+     - 1.7%
+     - 7.0%
+   * - workload power at TT
+     - 142.61 mW
+     - 156.29 mW
+   * - static IR drop, VDD and VSS
+     - 1.35%, 1.43%
+     - 1.22%, 1.76%
+   * - placed cells without the taps
+     - 116,111
+     - 113,790
+
 What failed or went unchecked
 -----------------------------
 

@@ -540,10 +540,85 @@ the placed standard cells without taps and macros.
      - 
      - 38,509
      - 116,111
+   * - V1, release 3.0 layout at 813.8 ps
+     - ``baseline_3_1.rst``
+     - sign-off's wires of S25, both modes at SS and FF
+     - +12.5 (func)
+     - 0
+     - +1.8 (func and shift, FF)
+     - 
+     - 
+     - 38,509
+     - 116,111
+   * - D1, ``dme`` rebuilt with the grade's flow changes
+     - ``release_3_1.rst``
+     - final DEF equal to S25's
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 38,509
+     - 116,111
+   * - V2, first layout of ``dme-1229``
+     - ``release_3_1.rst``
+     - sign-off, 28 checks passed, record without a row
+     - +101.8 (func)
+     - 0
+     - +5.4 (func and shift, FF)
+     - 0
+     - 0
+     - 38,509
+     - 113,790
+   * - S27, ``make signoff`` of ``0617417``
+     - ``release_3_1.rst``
+     - SIGNOFF PASS for ``dme``, grade stopped before synthesis
+     - +98.5 (func, ``dme``)
+     - 0
+     - +1.9 (``dme``)
+     - 0
+     - 0
+     - 38,509
+     - 116,111
+   * - S28, ``--release`` of ``dme``
+     - ``release_3_1.rst``
+     - SIGNOFF PASS under the release bars, record included
+     - +98.5 (func)
+     - 0
+     - +1.9 (func and shift, FF)
+     - 0
+     - 0
+     - 38,509
+     - 116,111
+   * - S30, ``make signoff`` of release 3.1
+     - ``release_3_1.rst``
+     - SIGNOFF PASS for both levels, every script but ``dme``'s listed
+       hold-buffer report, ``dme`` equal to S25, compatibility passed
+     - +101.8 (func, grade), +98.5 (func, ``dme``)
+     - 0
+     - +5.4 (grade), +1.9 (``dme``)
+     - 0
+     - 0
+     - 38,509
+     - 113,790 and 116,111
+   * - S31, ``--release`` of ``dme-1229``
+     - ``release_3_1.rst``
+     - SIGNOFF PASS under the release bars, record included
+     - +101.8 (func)
+     - 0
+     - +5.4 (func and shift, FF)
+     - 0
+     - 0
+     - 38,509
+     - 113,790
 
 The lane count at first synthesis is in ``lane_count.rst``.
-``signoff.csv`` holds the figures of run S25 for ``dme``, written by the
-sign-off command's ``--record``. ``routed_3_0.png``, ``units_3_0.png`` and
+``signoff.csv`` holds the figures of run S30 for ``dme-1229`` and ``dme``,
+written by the sign-off command's ``--record``; those of ``dme`` are S25's.
+``routed_3_1.png``, ``units_3_1.png`` and ``spares_3_1.png`` are the
+pictures of the grade's final layout, which V2 and S30 built byte for byte,
+written by ``make record-release-pictures GRADE=dme-1229
+RELEASE_PICTURES=3_1``. ``routed_3_0.png``, ``units_3_0.png`` and
 ``spares_3_0.png`` are the pictures of S25's final layout, written by
 ``make record-release-pictures``. ``routed_2_1.png`` and ``fix_2_1.png`` are pictures of S21's fixed
 layout, drawn by ``make record-fix-pictures``' scripts at the commit after
