@@ -274,36 +274,37 @@ power-kinds-bad: power-kinds-input
 	grep -E '^unit_size: .*_short\.tsv:[0-9]+: cannot read' $(KINDS_OUTPUT:.rst=_bad.log)
 	@echo "power kinds bad input: rejected"
 
-# release 3.0 layout under dme
-# The dme level of release 3.1 must be the release 3.0 layout of run S25, whose final DEF's checksum is
-# committed in runs/. A copy of the DEF with one placement changed must fail the comparison.
-RELEASE_3_0_CHECKSUM = runs/release_3_0_final_def.sha256
-DME_FINAL_DEF = build/final/$(DESIGN_TOP).def
+# release 3.1 layout under dme-1229
+# The grade of release 3.2 must be the layout of run S30, whose final DEF's checksum is committed in runs/.
+# A copy of the DEF with one placement changed must fail the comparison.
+RELEASE_3_1_GRADE_CHECKSUM = runs/release_3_1_grade_final_def.sha256
+GRADE_FINAL_DEF = build/dme-1229/final/$(DESIGN_TOP).def
 checksum_equal = test "$$(sha256sum < $(1) | cut -d' ' -f1)" = "$$(cut -d' ' -f1 $(2))"
-.PHONY: dme-layout-check dme-layout-check-bad
+.PHONY: grade-layout-check grade-layout-check-bad
 
-dme-layout-check:
-	$(call checksum_equal,$(DME_FINAL_DEF),$(RELEASE_3_0_CHECKSUM))
-	@echo "dme layout: final DEF equal to release 3.0's by checksum"
+grade-layout-check:
+	$(call checksum_equal,$(GRADE_FINAL_DEF),$(RELEASE_3_1_GRADE_CHECKSUM))
+	@echo "grade layout: final DEF equal to release 3.1's by checksum"
 
-dme-layout-check-bad:
+grade-layout-check-bad:
 	mkdir -p build/layout_check
-	sed '0,/ PLACED ( \([0-9]*\) /s// PLACED ( 1\1 /' $(DME_FINAL_DEF) > build/layout_check/moved.def
-	test "$$(diff $(DME_FINAL_DEF) build/layout_check/moved.def | grep -c '^>')" = 1
-	! $(call checksum_equal,build/layout_check/moved.def,$(RELEASE_3_0_CHECKSUM))
-	@echo "dme layout check bad input: rejected"
+	sed '0,/ PLACED ( \([0-9]*\) /s// PLACED ( 1\1 /' $(GRADE_FINAL_DEF) > build/layout_check/moved.def
+	test "$$(diff $(GRADE_FINAL_DEF) build/layout_check/moved.def | grep -c '^>')" = 1
+	! $(call checksum_equal,build/layout_check/moved.def,$(RELEASE_3_1_GRADE_CHECKSUM))
+	@echo "grade layout check bad input: rejected"
 
-# compatibility of the grade with release 3.0
-# The grade's final layout keeps the ports, pins, pin order and outline of dme's, the macro places by the
-# floorplan check, and its hand-off LEF equals dme's pin by pin with its obstruction.
-GRADE_BASE = build
-.PHONY: grade-compatibility
+# compatibility of dme with the grade
+# dme's final layout keeps the ports, pins, pin order and outline of the grade's, which is the release 3.1
+# layout and was compared with release 3.0's, the macro places by the floorplan check, and its hand-off LEF
+# equals the grade's pin by pin with its obstruction.
+GRADE_LAYOUT = build/dme-1229
+.PHONY: dme-compatibility
 
-grade-compatibility:
-	test "$(GRADE)" != dme
-	test -f $(GRADE_BASE)/final/$(DESIGN_TOP).def -a -f $(GRADE_BASE)/handoff/$(DESIGN_TOP).lef
-	signoff run signoff/$(GRADE)_compatibility.toml --only frozen
+dme-compatibility:
+	test "$(GRADE)" = dme
+	test -f $(GRADE_LAYOUT)/final/$(DESIGN_TOP).def -a -f $(GRADE_LAYOUT)/handoff/$(DESIGN_TOP).lef
+	signoff run signoff/dme_grade_compatibility.toml --only frozen
 	python3 scripts/check_floorplan.py $(BUILD)/place/$(DESIGN_TOP).def --netlist $(SYNTH_DIR)/$(DESIGN_TOP).v \
-	  --settings flow/config.mk flow/$(GRADE).mk --macros-of $(GRADE_BASE)/final/$(DESIGN_TOP).def
-	python3 scripts/lef_compare.py $(GRADE_BASE)/handoff/$(DESIGN_TOP).lef $(HANDOFF)/$(DESIGN_TOP).lef
-	@echo "hand-off LEF: every pin and the obstruction equal to release 3.0's"
+	  --settings flow/config.mk --macros-of $(GRADE_LAYOUT)/final/$(DESIGN_TOP).def
+	python3 scripts/lef_compare.py $(GRADE_LAYOUT)/handoff/$(DESIGN_TOP).lef $(HANDOFF)/$(DESIGN_TOP).lef
+	@echo "hand-off LEF: every pin and the obstruction equal to the grade's"

@@ -68,9 +68,9 @@ set_output_delay {*}$scan_side -max [expr {0.40 * $scan_period}] [get_ports scan
 set_output_delay {*}$scan_side -min 0 [get_ports scan_out*]
 
 # scan ports in the functional mode
-# Sign-off also times the scan ports against clk_ref at their 40% share in func. A grade that sets
-# FLOW_SCAN_PORTS_FUNC to 1 repairs them so too. The 1105.92 MHz layout was built without these
-# delays and keeps them out, so that it stays the release 3.0 layout.
+# Sign-off also times the scan ports against clk_ref at their 40% share in func. A level that sets
+# FLOW_SCAN_PORTS_FUNC to 1 repairs them so too, as both levels do since release 3.2. The release 3.0
+# layout was built without these delays.
 if {[info exists ::env(FLOW_SCAN_PORTS_FUNC)] && $::env(FLOW_SCAN_PORTS_FUNC)} {
   set_input_delay {*}$outside -max [expr {0.40 * $ref_period}] -add_delay [get_ports scan_in*]
   set_input_delay {*}$outside -min 0 -add_delay [get_ports scan_in*]

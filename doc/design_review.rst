@@ -595,3 +595,92 @@ before the grade was laid out.
        descriptions and ``--early`` on the grade's synthesized netlist, and
        the README says what it leaves out.
      - CI time at the release commit
+
+Release 3.2 findings
+--------------------
+
+Release 3.2 rebuilds ``dme`` as a new base layout that repairs hold at the
+figures of its own hold correlation, and makes one attempt at the memory
+clock lead with a branch of each clock's own (plan, Release 3.2). The grade
+stays the release 3.1 layout. One review of the planned release, from the
+requirements, the whole plan, the 3.0 and 3.1 records, the memory clock lead
+and hold correlation records, the tree, ECO and trim scripts, the clock and
+hold-buffer reports, the constraints and the make targets, gave three
+serious and three minor findings, and the plan was changed as stated before
+the first layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 30 28
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - F1
+     - serious
+     - The plan reran the ECO stage at whatever margin the new layout's
+       correlation asked, the largest error over some 40,000 endpoints. At
+       8.5 ps the need, about 85 buffers more for each ps, passes the 1,000
+       limit, and judged at 7.0 ps a sixth of the buffers would be
+       unneeded. Set in the common configuration, the margin would also move
+       the grade off its checksum.
+     - The margins are settings of ``dme``, and the grade keeps its own by
+       plain assignment. The ECO stage is rerun once at the correlation's
+       figure only where sign-off hold of the new layout is below 0. The
+       report judges need at the margin repaired to, and the plan gives the
+       expected count.
+     - the hold-buffer report and hold correlation of the new layout, in
+       S32; ``make grade-layout-check`` after trial H2
+   * - F2
+     - serious
+     - The branch was to be judged at the tree stage, whose constraints
+       cannot time ``shift`` on the divided trees, while the clock report
+       counts memory pins in a domain's skew. Layouts B4 and B6 of 2.0
+       looked right at the tree stage and failed the final clock report.
+       Against S25 the memory-input buffers fall whatever the branch does,
+       since the new hold settings alone change them.
+     - A control layout with the new hold settings and 3.0's tree comes
+       first. Each trial runs through the ECO stage and is judged by the
+       clock report in both modes at SS and FF and by the hold-buffer
+       report against the control.
+     - the clock and hold-buffer reports of control H1 and trials H2 and H3
+       (*Release 3.2 runs*)
+   * - F3
+     - serious
+     - A second clock gate for a divided clock's memory branch has
+       ``clk_ref`` at its clock pin and no generated clock behind it, so the
+       RSRP update, budgeted one ``clk_div2`` cycle, would be timed at
+       904.2 ps and the path into the memory would become a crossing, while
+       equivalence and the scan check still pass.
+     - No clock gate is added. Each branch starts with one buffer beside
+       the existing root gate.
+     - sign-off timing and the clock report of S32, with every memory clock
+       pin under its own clock
+   * - F4
+     - minor
+     - Both levels' tree stages read one script, so a kept branch would
+       change the grade's layout, and a ``?=`` default takes a value that
+       the top make exports from the other level.
+     - The branch is selected by ``MEMORY_CLOCK_BRANCH``, 1 for ``dme`` and
+       0 for the grade by plain assignment, as are the grade's other values.
+     - ``make grade-layout-check`` in S32
+   * - F5
+     - minor
+     - A branch taken from a clock's root net loads the net that B4 loaded,
+       which slowed every ``clk_div2`` register by about 90 ps.
+     - The branch's first buffer stands beside the root gate, which gains
+       one buffer input, and the register tree is built after the branch
+       with that load in place.
+     - the register means of each clock against S25's in the clock reports
+       of H2, H3 and S32
+   * - F6
+     - minor
+     - The release gate asked every project script to pass and also let
+       the hold-buffer row come back if the release run failed it, and the
+       README's clause named only the memory clock lead rows.
+     - The gate excepts the listed rows, and while any row stays listed the
+       README says that the release is not fully signed off and names each
+       row.
+     - the README at the release commit

@@ -10,9 +10,8 @@ ifeq ($(CLOCK_PERIOD),)
 $(error no clk_ref period for the grade $(GRADE))
 endif
 export BENCH_PERIOD := $(shell awk 'BEGIN { print $(CLOCK_PERIOD) / 1000 }')
-export FLOW_SCAN_PORTS_FUNC = 0
+export FLOW_SCAN_PORTS_FUNC = 1
 export REPAIR_SLVT = 0
-export ECO_TRIM = 0
 export LANE_COUNT ?= 6
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
@@ -107,15 +106,27 @@ export ROUTE_SETUP_MARGIN ?= 80
 # hold repair takes a path below it.
 export SETUP_FLOOR ?= 90
 
-# Hold, in ps, from the hold correlation record. Global-route estimates read hold short by up to
-# ROUTE_HOLD_ERROR, and input ports by 4.4 in the median, so the route stage repairs the ports to
-# ROUTE_PORT_HOLD_MARGIN on the estimate and the ECO stage tops up what extraction finds under
-# HOLD_MARGIN. Ports repaired to 0 ps on the estimate kept 77 buffers more than the 4 ps margin needs in
-# layout L6, and 9 at -4 ps in layout L7.
-export ROUTE_HOLD_ERROR ?= 10
-export ROUTE_PORT_HOLD_MARGIN ?= -4
-export HOLD_MARGIN ?= 4
-export ECO_MARGINS ?= 0 $(HOLD_MARGIN)
+# Hold, in ps, from the hold correlation of the release 3.0 layout (run S25). Global-route estimates read
+# hold short by up to ROUTE_HOLD_ERROR, and input ports by 4.4 in the median, so the route stage repairs
+# the ports to ROUTE_PORT_HOLD_MARGIN on the estimate and the ECO stage tops up what extraction finds
+# under HOLD_MARGIN, in a round at each margin of ECO_MARGINS. The trim pass then takes out second
+# buffers on memory inputs that the margin does not need. Ports repaired to 0 ps on the estimate kept 77
+# buffers more than the 4 ps margin needs in layout L6, and 9 at -4 ps in layout L7.
+export ROUTE_HOLD_ERROR = 13.5
+export ROUTE_PORT_HOLD_MARGIN = -4
+export HOLD_MARGIN = 7.0
+export ECO_MARGINS = 0 7.0
+export ECO_TRIM = 1
+
+# memory clock branch
+# With MEMORY_CLOCK_BRANCH at 1 the memory clock pins of each clock hang on a branch of their own, from
+# one buffer beside the root gate, and the register tree is built after it. At 0 each pin keeps the feed
+# of release 1.2.
+export MEMORY_CLOCK_BRANCH = 1
+export MEMORY_CLOCK_LEAD = 40
+
+# With MEMORY_HOLD_AT_ECO at 1 the route stage leaves every memory input's hold to the ECO stage.
+export MEMORY_HOLD_AT_ECO = 1
 
 # Setup in the functional mode at SS that no hold buffer of the ECO stage may take a path below, in ps.
 export SETUP_TARGET ?= 78.6

@@ -10,6 +10,93 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-M7
 set block [ord::get_db_block]
 
+# Clock pins of the memories, as pairs of pin and clock name.
+proc memory_clock_pins {block} {
+  set pins {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set port [get_lib_pins -quiet [$master getName]/[[$iterm getMTerm] getName]]
+      if {$port eq "" || ![get_property $port is_clock] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set names [lmap clock [get_property [sta::db_to_sta_pin $iterm] clocks] {get_name $clock}]
+      lappend pins [list $iterm [lindex [lsearch -all -inline -not $names scan_clk] 0]]
+    }
+  }
+  return $pins
+}
+
+# memory branch
+# With MEMORY_CLOCK_BRANCH at 1, the memory clock pins of each clock move off the root gate's net onto a
+# branch of their own. Its first buffer stands beside the gate, so the gate's net gains one buffer input
+# and no net of the register tree carries a memory pin. Each branch gets a balanced tree of its own, and
+# the register tree is built after it, with the branch in place.
+set memory_branch [expr {$::env(MEMORY_CLOCK_BRANCH) == 1}]
+set branch_heads {}
+if {$memory_branch} {
+  unset_dont_use [get_lib_cells {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}]
+  set units [$block getDbUnitsPerMicron]
+  set groups {}
+  foreach entry [memory_clock_pins $block] {
+    lassign $entry iterm clock
+    dict lappend groups $clock $iterm
+  }
+  foreach clock [lsort [dict keys $groups]] {
+    set iterms [dict get $groups $clock]
+    set gate [[[[lindex $iterms 0] getNet] getFirstOutput] getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      error "memory branch: [[lindex $iterms 0] getName] of $clock is not driven by a root gate"
+    }
+    lassign [$gate getLocation] x y
+    set location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+    set name memory_clock_branch_${clock}_
+    set head [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -load_pins [lmap iterm $iterms {sta::db_to_sta_pin $iterm}] \
+      -location $location -buffer_name $name -net_name $name]
+    set head [sta::sta_to_db_inst $head]
+    dict set branch_heads $clock [list $head $gate $location]
+    puts [format "memory branch %-9s %2d pins from %s beside %s" $clock [llength $iterms] [$head getName] [$gate getName]]
+  }
+
+  # branch trees
+  clock_tree_synthesis -clk_nets [lmap clock [dict keys $branch_heads] {[[[lindex [dict get $branch_heads $clock] 0] findITerm Y] getNet] getName}] \
+    -no_gate_clones -root_buf BUFx16f_ASAP7_75t_SL -tree_buf BUFx12f_ASAP7_75t_SL \
+    -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} -max_skew 10
+
+  # lead in the balance
+  # The register tree is balanced against the time behind each head. Three tree buffers after the head,
+  # about 45 ps at SS, stand for the lead while the tree is built and are taken out after it, so that the
+  # registers end later than the memories by about the lead.
+  proc branch_nets {net} {
+    set nets [list [$net getName]]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      lappend nets {*}[branch_nets [[$inst findITerm Y] getNet]]
+    }
+    return $nets
+  }
+  set branch_net_names {}
+  dict for {clock entry} $branch_heads {
+    lassign $entry head gate location
+    set lead_pads {}
+    for {set index 0} {$index < 3} {incr index} {
+      set name memory_clock_lead_${clock}_
+      set pad [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [[$head findITerm Y] getNet] -location $location \
+        -buffer_name $name -net_name $name]
+      lappend lead_pads [[sta::sta_to_db_inst $pad] getName]
+    }
+    dict set branch_heads $clock [list $head $gate $location $lead_pads]
+    lappend branch_net_names {*}[branch_nets [[$head findITerm Y] getNet]]
+  }
+  set_cts_config -skip_nets $branch_net_names
+}
+
 # tree
 # One tree grows behind each root gate, and the three are balanced to one insertion delay. SLVT
 # buffers keep that delay under 300 ps at the slow corner, where LVT ones came to about 345.
@@ -47,67 +134,10 @@ foreach clock {clk_ref clk_div2 clk_div4} {
 }
 
 # memory clock pins
-# The tree gives every memory clock pin, 25 fF, a buffer of its own beside the memory, balanced with
-# the registers. Move that buffer up one level, onto the input net of the tree buffer that fed it and
-# halfway towards that buffer, so that the pin leads its registers by about one buffer delay less
-# the longer wire. The memory inputs then need fewer hold buffers, and the read paths gain the same
-# time. Each upper net gains one pin per memory pin below it.
-set memory_pins {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set port [get_lib_pins -quiet [$master getName]/[[$iterm getMTerm] getName]]
-    if {$port eq "" || ![get_property $port is_clock] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set clock [get_name [lindex [get_property [sta::db_to_sta_pin $iterm] clocks] 0]]
-    if {[llength [[$iterm getNet] getITerms]] > 2} {
-      set name memory_clock_[$inst getId]_[[$iterm getMTerm] getName]
-      insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [sta::db_to_sta_pin $iterm] \
-        -buffer_name $name -net_name $name
-    }
-    lappend memory_pins [list $iterm $clock]
-  }
-}
-
-proc memory_lead {iterm clock} {
-  expr {[dict get $::register_mean $clock] - [clock_arrival $iterm $clock]}
-}
-
-proc tree_driver {net} {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    return ""
-  }
-  return [$driver getInst]
-}
-
-foreach entry $memory_pins {
-  lassign $entry iterm clock
-  set memory_buffer [tree_driver [$iterm getNet]]
-  if {$memory_buffer eq ""} {
-    continue
-  }
-  set feeder [tree_driver [[$memory_buffer findITerm A] getNet]]
-  if {$feeder eq ""} {
-    continue
-  }
-  lassign [$feeder getLocation] feeder_x feeder_y
-  lassign [$memory_buffer getLocation] x y
-  [$memory_buffer findITerm A] disconnect
-  [$memory_buffer findITerm A] connect [[$feeder findITerm A] getNet]
-  $memory_buffer swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
-  $memory_buffer setLocation [expr {($x + $feeder_x) / 2}] [expr {($y + $feeder_y) / 2}]
-}
-estimate_parasitics -placement
-
-foreach entry $memory_pins {
-  lassign $entry iterm clock
-  puts [format "memory clock %-64s %-9s %5.1f ps before its registers" \
-    [get_full_name [sta::db_to_sta_pin $iterm]] $clock [memory_lead $iterm $clock]]
+if {!$memory_branch} {
+  source $flow_dir/memory_feed.tcl
+} else {
+  source $flow_dir/memory_branch.tcl
 }
 
 # legal tree

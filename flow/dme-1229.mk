@@ -1,5 +1,7 @@
 # The 1228.8 MHz grade keeps the floorplan, pins, spares and scan plan of dme. Its settings follow the
-# baseline of the release 3.0 layout timed at 813.8 ps, in the plan's Release 3.1 section.
+# baseline of the release 3.0 layout timed at 813.8 ps, in the plan's Release 3.1 section. Each of its
+# own values is a plain assignment, since the top make exports dme's values into the grade's make, and a
+# default would take those.
 
 # libraries
 # Synthesis still maps to LVT. The setup repairs after the tree and on global routes may also take SLVT
@@ -26,6 +28,13 @@ export SETUP_TARGET = 70.7
 # Route-stage error and ECO margin measured on the release 3.0 layout (hold correlation of run S25). A
 # pass after the ECO rounds takes out second buffers on memory inputs that the margin does not need.
 export ROUTE_HOLD_ERROR = 13.5
+export ROUTE_PORT_HOLD_MARGIN = -4
 export HOLD_MARGIN = 7.0
 export ECO_MARGINS = 0 7.0
 export ECO_TRIM = 1
+
+# memory clock pins
+# The grade keeps the release 1.2 feed of its memory clock pins and the layout of run S30.
+export MEMORY_CLOCK_BRANCH = 0
+export MEMORY_CLOCK_LEAD = 40
+export MEMORY_HOLD_AT_ECO = 0

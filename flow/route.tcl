@@ -34,6 +34,21 @@ foreach launch {clk_ref clk_div2 clk_div4} {
     }
   }
 }
+
+# memory inputs
+# With MEMORY_HOLD_AT_ECO at 1, every hold repair of this stage, the setup repair's own included, leaves
+# the memory inputs to the ECO stage. Behind the memory branch of trial H2 the setup repair and the port
+# step put 25 chains of hold buffers on the sample buffer's write data, where the hold-buffer report found
+# 65 of the 70 memory-input buffers unneeded.
+set memories {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend memories [get_cells [$inst getName]]
+  }
+}
+if {$::env(MEMORY_HOLD_AT_ECO) == 1} {
+  set_false_path -hold -to $memories
+}
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
@@ -65,12 +80,6 @@ if {$worst_setup >= $setup_floor} {
 # registers and memories are cut for this call only. Ends that meet the margin get nothing in hand:
 # without that, a trial on layout L2 put 490 buffers on the 84 port ends and left the least of them
 # 21.7 ps over the margin at FF, against 341 buffers and 10.2 ps.
-set memories {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend memories [get_cells [$inst getName]]
-  }
-}
 set launch_cells [concat [all_registers] $memories]
 set_false_path -hold -from $launch_cells
 repair_timing -hold -hold_margin $::env(ROUTE_PORT_HOLD_MARGIN) -setup_margin $setup_floor -hold_missed_only

@@ -1,0 +1,114 @@
+# lead buffers out
+# Measure the three buffers that stood for the lead, then join the branch tree to its head again.
+set pad_delay {}
+dict for {clock entry} $branch_heads {
+  lassign $entry head gate location lead_pads
+  set nearest [$block findInst [lindex $lead_pads end]]
+  set farthest [$block findInst [lindex $lead_pads 0]]
+  dict set pad_delay $clock [expr {([clock_arrival [$farthest findITerm Y] $clock] \
+    - [clock_arrival [$nearest findITerm A] $clock]) / [llength $lead_pads]}]
+  set head_net [[$head findITerm Y] getNet]
+  foreach iterm [[[$farthest findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $head_net
+    }
+  }
+  foreach name $lead_pads {
+    set pad [$block findInst $name]
+    set net [[$pad findITerm Y] getNet]
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $net
+  }
+}
+
+# head on the root gate's net
+# The tree takes a head's input for one more sink and may hang it on a leaf. Move it back onto the root
+# gate's net, beside the tree's root buffer, and take out the tree buffers that then drive nothing.
+dict for {clock entry} $branch_heads {
+  lassign $entry head gate location
+  set gate_net [[$gate findITerm GCLK] getNet]
+  set input [$head findITerm A]
+  set leaf_net [$input getNet]
+  if {$leaf_net eq $gate_net} {
+    continue
+  }
+  $input disconnect
+  $input connect $gate_net
+  while {[llength [$leaf_net getITerms]] == 1} {
+    set driver [[$leaf_net getFirstOutput] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set next [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $leaf_net
+    set leaf_net $next
+  }
+}
+
+# pads to the lead
+# A head on the root gate's net reaches its memories earlier than the balance put them. Pad each
+# branch after its head, one tree buffer at a time, while its memories lead the register mean by more
+# than MEMORY_CLOCK_LEAD and three quarters of the last pad's delay.
+proc branch_lead {clock} {
+  set iterms [dict get $::memory_groups $clock]
+  set total 0.0
+  foreach iterm $iterms {
+    set total [expr {$total + [clock_arrival $iterm $clock]}]
+  }
+  expr {[dict get $::register_mean $clock] - $total / [llength $iterms]}
+}
+
+set memory_groups {}
+foreach entry [memory_clock_pins $block] {
+  lassign $entry iterm clock
+  dict lappend memory_groups $clock $iterm
+}
+set lead $::env(MEMORY_CLOCK_LEAD)
+estimate_parasitics -placement
+set branch_state {}
+dict for {clock entry} $branch_heads {
+  dict set branch_state $clock [list [branch_lead $clock] [dict get $pad_delay $clock] 0 1]
+}
+for {set pass 1} {$pass <= 8} {incr pass} {
+  set added 0
+  dict for {clock state} $branch_state {
+    lassign $state clock_lead step count open
+    if {!$open || $clock_lead - $lead < 0.75 * $step} {
+      dict set branch_state $clock [list $clock_lead $step $count 0]
+      continue
+    }
+    lassign [dict get $branch_heads $clock] head gate location
+    set name memory_clock_pad_${clock}_
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [[$head findITerm Y] getNet] -location $location \
+      -buffer_name $name -net_name $name
+    dict set branch_state $clock [list $clock_lead $step [incr count] 1]
+    incr added
+  }
+  if {!$added} {
+    break
+  }
+  estimate_parasitics -placement
+  dict for {clock state} $branch_state {
+    lassign $state clock_lead step count open
+    if {$open} {
+      set new_lead [branch_lead $clock]
+      dict set branch_state $clock [list $new_lead [expr {max($clock_lead - $new_lead, 1.0)}] $count 1]
+    }
+  }
+}
+
+proc memory_lead {iterm clock} {
+  expr {[dict get $::register_mean $clock] - [clock_arrival $iterm $clock]}
+}
+
+dict for {clock iterms} $memory_groups {
+  lassign [dict get $branch_state $clock] clock_lead step count
+  puts [format "memory branch %-9s register mean %5.1f ps, lead %4.1f ps with %d pads, last pad %4.1f ps, balance pads %4.1f ps each" \
+    $clock [dict get $register_mean $clock] $clock_lead $count $step [dict get $pad_delay $clock]]
+  foreach iterm $iterms {
+    puts [format "memory clock %-64s %-9s %5.1f ps before its registers" \
+      [get_full_name [sta::db_to_sta_pin $iterm]] $clock [memory_lead $iterm $clock]]
+  }
+}
