@@ -4,7 +4,8 @@ STREAM = klayout
 measure = $(LAYOUT) -threads $(REPORT_THREADS) -exit
 FINISH_INPUTS = $(STAGE_INPUTS) flow/corners.tcl flow/check_supply.tcl flow/report_timing.tcl
 FINISH_SETTINGS = $(LAYOUT_SETTINGS) ROUTE_THREADS DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_SETUP_MARGIN \
-  ROUTE_SETUP_MARGIN SETUP_FLOOR ROUTE_HOLD_ERROR ROUTE_PORT_HOLD_MARGIN HOLD_MARGIN ECO_MARGINS SETUP_TARGET REPAIR_SLVT ECO_TRIM
+  ROUTE_SETUP_MARGIN SETUP_FLOOR ROUTE_HOLD_ERROR ROUTE_PORT_HOLD_MARGIN HOLD_MARGIN ECO_MARGINS SETUP_TARGET REPAIR_SLVT ECO_TRIM \
+  MEMORY_CLOCK_BRANCH MEMORY_CLOCK_LEAD MEMORY_HOLD_AT_ECO
 FINAL = $(BUILD)/final/$(DESIGN_TOP)
 export LAYOUT_STAGE ?= final
 export CROSSING_NAMED
@@ -22,7 +23,7 @@ gds: $(FINAL).gds
 route-picture: $(FINAL).png
 unit-picture: $(FINAL)_units.png
 
-$(STAMP_DIR)/cts: $(BUILD)/place/$(DESIGN_TOP).odb $(FINISH_INPUTS) flow/cts.tcl FORCE
+$(STAMP_DIR)/cts: $(BUILD)/place/$(DESIGN_TOP).odb $(FINISH_INPUTS) flow/cts.tcl flow/memory_feed.tcl flow/memory_branch.tcl FORCE
 	$(call stamp,$(FINISH_SETTINGS))
 
 $(BUILD)/cts/$(DESIGN_TOP).odb: $(STAMP_DIR)/cts
@@ -135,6 +136,10 @@ clock-report: $(REPORT_LAYOUT).odb
 	done; done; \
 	cat $(REPORT_DIR)/clock_report_*.txt > $(REPORT_DIR)/clock_report.txt; exit $$status
 
+# The report's budget line must name the level's period.
+crossing_period = grep -q "period, $$(printf %.1f $(CLOCK_PERIOD)) ps" $(1) \
+  || { echo "crossing report: budget is not the grade's period of $(CLOCK_PERIOD) ps"; false; }
+
 crossing-report: $(REPORT_LAYOUT).odb
 	status=0; \
 	for corner in SS FF; do \
@@ -143,8 +148,7 @@ crossing-report: $(REPORT_LAYOUT).odb
 	done; \
 	$(measure) scripts/crossing_report.tcl > $(REPORT_DIR)/crossing_report.log 2>&1 || status=1; \
 	cat $(REPORT_DIR)/crossing_report.rst; \
-	grep -q "period, $$(printf %.1f $(CLOCK_PERIOD)) ps" $(REPORT_DIR)/crossing_report.rst \
-	  || { echo "crossing report: budget is not the grade's period of $(CLOCK_PERIOD) ps"; status=1; }; \
+	$(call crossing_period,$(REPORT_DIR)/crossing_report.rst) || status=1; \
 	exit $$status
 
 # A budget of 400 ps must fail the report on the divided-clock pairs.
@@ -158,14 +162,20 @@ crossing-report-bad: $(REPORT_LAYOUT).odb
 	  > $(REPORT_DIR)/crossing_bad/report.log 2>&1
 	grep -E '^crossing report: [0-9]+ failures' $(REPORT_DIR)/crossing_bad/report.log
 	@echo "crossing report bad input: rejected"
+	sed 's/^period, \([0-9]*\)\.\([0-9]\) ps\./period, 1\1.\2 ps./' $(REPORT_DIR)/crossing_report.rst \
+	  > $(REPORT_DIR)/crossing_bad/period.rst
+	test "$$(diff $(REPORT_DIR)/crossing_report.rst $(REPORT_DIR)/crossing_bad/period.rst | grep -c '^>')" = 1
+	! { $(call crossing_period,$(REPORT_DIR)/crossing_bad/period.rst); } > $(REPORT_DIR)/crossing_bad/period.log
+	grep -q "^crossing report: budget is not the grade's period" $(REPORT_DIR)/crossing_bad/period.log
+	@echo "crossing report budget line of another period: rejected"
 
 finish-reports: clock-report crossing-report
 
 # sign-off from a clean checkout
 # Both levels are built and signed in turn, the 1228.8 MHz grade then dme. For each, the flow runs to GDS
 # with its pictures, the sign-off command runs on it, then the layout scripts on its final layout and the
-# benches' four-state runs on its netlist. dme must then be the release 3.0 layout by its DEF checksum, and
-# the grade keep its pins, outline, macros and LEF. Every check and script runs, and the target fails at the
+# benches' four-state runs on its netlist. The grade must then be the release 3.1 layout by its DEF checksum,
+# and dme keep the grade's pins, outline, macros and LEF. Every check and script runs, and the target fails at the
 # end if any of them failed. Each level's run writes its figures to runs/signoff.csv, which is committed with
 # the run's record. The functional and metal-only ECO stages of tools/patch.mk and tools/metal.mk are not
 # part of it.
@@ -176,8 +186,8 @@ SIGNOFF_LEVELS = dme-1229 dme
 signoff:
 	status=0; \
 	for level in $(SIGNOFF_LEVELS); do env -u SYNTH_DIR $(MAKE) signoff-level GRADE=$$level || status=1; done; \
-	$(MAKE) dme-layout-check dme-layout-check-bad || status=1; \
-	env -u SYNTH_DIR $(MAKE) grade-compatibility GRADE=dme-1229 || status=1; \
+	$(MAKE) grade-layout-check grade-layout-check-bad || status=1; \
+	env -u SYNTH_DIR $(MAKE) dme-compatibility GRADE=dme || status=1; \
 	exit $$status
 
 .PHONY: signoff-level
