@@ -74,9 +74,10 @@ def read_session(path, source, mode):
 
 
 # sign-off report
-# Lines of one report_checks path, in the order they come. The report gives times in ns.
+# Lines of one report_checks path, in the order they come. The report gives times in ns. An input's
+# external delay carries an edge where its reference is a register's clock pin.
 POINT = re.compile(r"^\s*(?:\d+\s+)?(?:-?\d+\.\d+\s+)*-?\d+\.\d+\s+[\^v]\s+(\S+) \((.+)\)$")
-TIMED = re.compile(r"^\s+(?:-?\d+\.\d+\s+)?-?\d+\.\d+\s+(clock \S+ \((?:rise|fall) edge\)|clock source latency|"
+TIMED = re.compile(r"^\s+(?:-?\d+\.\d+\s+)?-?\d+\.\d+\s+(?:[\^v]\s+)?(clock \S+ \((?:rise|fall) edge\)|clock source latency|"
                    r"clock network delay \((?:propagated|ideal)\)|clock uncertainty|clock reconvergence pessimism|"
                    r"library hold time|input external delay|output external delay)$")
 TOTAL = re.compile(r"^\s+(-?\d+\.\d+)\s+(data arrival time|data required time)$")
