@@ -331,6 +331,23 @@ patterns come from its own netlist and scan check. The grade draws more
 than ``dme`` at the same workload, since its clock is faster and it holds
 more SLVT cells; the run record gives the figure.
 
+Release 3.2
+-----------
+
+Release 3.2 hands over a new layout of ``dme`` beside the grade
+``dme-1229``, which is the release 3.1 layout, byte for byte
+(``make grade-layout-check``). The new ``dme`` keeps the ports, pins and
+their order, the outline, the macros' places and the obstruction of the
+hand-off LEF of 3.0 and 3.1 (``make dme-compatibility``), so it takes their
+place at the top with no change to the top's floorplan or routing. Every
+cell of ``dme`` is placed and every tree and chain built anew, so the top
+takes its Liberty models, netlist, parasitics, resolved constraints and GDS
+anew from ``build/handoff``, and re-times its ports and balances its clock
+with them. The insertion delay of ``dme`` is later than 3.0's, since its
+memories hang on branches of their own and its registers end about 40 ps
+after them. The chain lengths and inversions and the test patterns come
+from the new netlist and its scan check (``make scan-check``).
+
 Known limits
 ------------
 

@@ -1706,6 +1706,146 @@ Every target of the grade is met. Its workload power is 9.6% above 3.0's,
 near the 155 mW planned, and its configuration holds it to a goal of
 156.5 mW.
 
+Release 3.2: ``dme`` rebuilt at its measured hold margin
+--------------------------------------------------------
+
+Release 3.2 gives ``dme`` a new base layout that repairs hold to the figures
+of its own correlation, and hangs the memory clock pins on a branch of each
+clock's own. The function, RTL, benches, ports, pins and their order, the
+outline, the macros' places and the hand-off LEF with its obstruction are
+those of release 3.0. The grade ``dme-1229`` stays the release 3.1 layout,
+byte for byte. The release run is S32, ``make signoff`` of the release
+commit, with the ``--release`` runs S33 and S34 on its builds.
+
+Cause of the 3.0 miss
+~~~~~~~~~~~~~~~~~~~~~
+
+S25 kept 714 hold buffers, of which the hold-buffer report found 16.0%
+unneeded at the 4 ps margin, against the 10% target. Most of them were
+second buffers on memory inputs, 87 of the 139 there. The ECO repair puts
+such a buffer while it estimates the first buffer's wires before they are
+routed. ``dme`` repaired to the route-stage error and ECO margin measured on
+the release 2.1 layout, 10 and 4 ps, while the correlation of S25's own
+layout asks 13.5 and 7.0 ps, and the grade, built with those and the hold
+trim pass, ended at 4.4% unneeded.
+
+Hold settings
+~~~~~~~~~~~~~
+
+``dme`` takes the grade's hold method with S25's figures. They are settings
+of ``dme`` in ``flow/config.mk``, and ``flow/dme-1229.mk`` keeps the grade's
+own by plain assignment, since the top make exports one level's values into
+the other's make.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - ``dme`` 3.0
+     - ``dme`` 3.2
+     - ``dme-1229``
+   * - ``ROUTE_HOLD_ERROR``
+     - 10 ps
+     - 13.5 ps
+     - 13.5 ps
+   * - ``HOLD_MARGIN``, ``ECO_MARGINS``
+     - 4 ps, 0 then 4 ps
+     - 7.0 ps, 0 then 7.0 ps
+     - 7.0 ps, 0 then 7.0 ps
+   * - hold trim pass, ``ECO_TRIM``
+     - no
+     - yes
+     - yes
+   * - scan ports timed in ``func`` by the flow, ``FLOW_SCAN_PORTS_FUNC``
+     - no
+     - yes
+     - yes
+   * - memory branch, ``MEMORY_CLOCK_BRANCH``
+     - no
+     - yes
+     - no
+   * - memory inputs left to the ECO stage in every hold repair of the route
+       stage, ``MEMORY_HOLD_AT_ECO``
+     - no
+     - yes
+     - no
+
+Setup margins (80 ps after the tree and on global routes, a floor of 90 ps,
+an ECO guard of 78.6 ps), LVT-only logic and the power recovery stay as in
+3.0. The hold-buffer report judges need at the margin that the layout was
+repaired to, 7.0 ps, with its targets unchanged, at most 1,000 buffers and at
+most 10% unneeded. S25 needed 349 buffers at 0 ps and 600 at 4 ps, and the
+grade 350 at 0 ps and 856 at 7.0 ps. Need grows by about 85 buffers per ps of
+margin, so ``dme`` was expected near 850 needed at 7.0 ps and 900 in all, and
+the 1,000 limit is passed near 8.2 ps. The ECO stage is rerun once from the
+routed database, at the margin that the new layout's correlation asks, only
+where its sign-off hold is below 0 in a mode at FF.
+
+Memory branch
+~~~~~~~~~~~~~
+
+The seven feeds of 2.0 bought the memory clock lead with load on upper nets
+of the register tree and moved whole subtrees later. The branch of 3.2
+moves each clock's memory clock pins off the root gate's net onto a net of
+their own, driven by one BUFx16f beside the gate, so the gate's net gains a
+single buffer input. No clock gate is added, since the constraints define
+each divided clock on its one gate. The tree stage (``flow/cts.tcl``,
+``flow/memory_branch.tcl``) then works in this order.
+
+#. Each branch gets a balanced tree of its own, from its head to its
+   memories.
+#. Three tree buffers after each head stand for the lead, about 45 ps at
+   SS, and the branches are left out of the register tree.
+#. The register tree is built. It balances against the time behind each
+   head, so the registers end later than the memories by about the
+   stand-in delay.
+#. The stand-ins come out, and each head moves back onto its root gate's
+   net where the tree had hung its input on a leaf.
+#. Each leaf of a branch tree, one per memory clock pin, becomes a BUFx6f
+   in place of its BUFx12f.
+#. Tree buffers are added after each head, one at a time, until its
+   memories lead the register mean by ``MEMORY_CLOCK_LEAD``, 40 ps, within
+   three quarters of a buffer's delay.
+
+A control layout, H1, with the 3.2 hold settings and 3.0's tree came first.
+Each branch trial, at most three, ran through the ECO stage and was judged
+there by ``make clock-report`` in both modes at SS and FF and by
+``make hold-buffers``. The branch is kept only where every clock limit holds
+and the buffers needed on memory inputs and the buffers in all fall against
+the control. The first trial, H2, met the clock limits but its route stage,
+whose setup repair also repairs hold, put 25 chains on the sample buffer's
+write data that the report found unneeded. The second, H3, leaves every
+memory input to the ECO stage in the route stage and met both counts, and
+the third, H4, with two stand-ins, did not. H3's workload power was
+143.01 mW and the control's 143.56 mW, both over the goal, and H3's 48
+branch buffers drew 0.60 mW. Two layouts beyond the three trials mended
+that on H3: H5 built the branch trees from small buffers and lost the
+lead, and H6 takes a BUFx6f for each leaf after the register tree stands.
+H6 is kept, at 142.92 mW (*Release 3.2 runs*).
+
+Compatibility
+~~~~~~~~~~~~~
+
+``make dme-compatibility`` compares the new ``dme`` with the grade's layout,
+which is byte-equal to 3.1's and was compared with 3.0's: the sign-off
+command's frozen check of ports, pins, pin order and outline, the floorplan
+check of the macro places, and the two hand-off LEFs pin by pin with their
+obstruction. ``make grade-layout-check`` compares the grade's final DEF with
+S30's checksum, ``runs/release_3_1_grade_final_def.sha256``, and a copy with
+one cell moved must fail it. ``dme-layout-check`` is retired, since ``dme``
+now changes by design. The spare plan, scan chains, grid and bumps stay
+those of 3.0, and the spare report, scan check and flush run on the new
+layout.
+
+Power
+~~~~~
+
+The extra hold buffers cost little (S25's 1,655 fewer buffers saved
+0.18 mW), and the branches add a few tree buffers, so ``dme`` was expected
+to stay under its 143.0 mW goal, which is unchanged. The run record gives
+power by cell kind beside 3.0's (``make power-kinds``), with IR drop, SLVT
+share, the crossing report and skew table and the insertion delay.
+
 Verification
 ------------
 

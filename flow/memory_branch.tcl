@@ -47,6 +47,21 @@ dict for {clock entry} $branch_heads {
   }
 }
 
+# smaller leaves
+# Each leaf of a branch tree drives one memory clock pin. Take a BUFx6f for each BUFx12f there:
+# in trial H3 the 36 leaves of BUFx12f drew 0.46 mW and put the workload power 0.01 mW over the goal.
+set small_leaf [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
+set leaves_resized 0
+foreach entry [memory_clock_pins $block] {
+  lassign $entry iterm clock
+  set leaf [[[$iterm getNet] getFirstOutput] getInst]
+  if {[[$leaf getMaster] getName] eq "BUFx12f_ASAP7_75t_SL"} {
+    $leaf swapMaster $small_leaf
+    incr leaves_resized
+  }
+}
+puts "memory branch: $leaves_resized leaves resized to BUFx6f"
+
 # pads to the lead
 # A head on the root gate's net reaches its memories earlier than the balance put them. Pad each
 # branch after its head, one tree buffer at a time, while its memories lead the register mean by more
