@@ -1846,6 +1846,45 @@ to stay under its 143.0 mW goal, which is unchanged. The run record gives
 power by cell kind beside 3.0's (``make power-kinds``), with IR drop, SLVT
 share, the crossing report and skew table and the insertion delay.
 
+Figures
+~~~~~~~
+
+The release run S32 gives ``dme``'s figures beside those of release 3.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``dme``, S25 (``69a4e6a``)
+     - ``dme``, S32 (``a1819b4``)
+   * - setup in ``func`` at SS
+     - +98.5 ps
+     - +98.9 ps
+   * - hold at FF
+     - +1.9 ps
+     - +5.8 ps
+   * - hold buffers, unneeded at the margin
+     - 714, 16.0% at 4 ps
+     - 710, 5.9% at 7.0 ps
+   * - memory-input buffers, needed at the margin
+     - 139, 52 at 4 ps
+     - 14, 6 at 7.0 ps
+   * - memory clock leads at SS
+     - 14.4 to 26.7 ps
+     - 35.7 to 57.3 ps
+   * - insertion of ``clk_ref`` at SS
+     - 293.4 ps
+     - 318.5 ps
+   * - largest domain skew at SS
+     - 43.9 ps
+     - 64.3 ps
+   * - workload power at TT
+     - 142.61 mW
+     - 142.92 mW
+
+The need at 7.0 ps came to 668, below the 850 expected, because the memory
+inputs need 6 buffers where the grade's 3.0 tree needed 43.
+
 Verification
 ------------
 

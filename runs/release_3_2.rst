@@ -146,46 +146,61 @@ the setup repair, the ECO rounds 22 and 343 in ``func`` and none in
      - S25 (3.0)
      - H1, control
      - H3, branch
+     - H6, branch, small leaves
    * - hold buffers, unneeded at the margin
      - 714, 16.0% at 4 ps
      - 772, 7.3% at 7.0 ps
      - 699, 5.4% at 7.0 ps
+     - 710, 5.9% at 7.0 ps
    * - memory-input buffers, needed at the margin
      - 139, 52 at 4 ps
      - 66, 41 at 7.0 ps
      - 6, 5 at 7.0 ps
+     - 14, 6 at 7.0 ps
    * - memory leads at SS, ``clk_ref``, ``clk_div2``, ``clk_div4``
      - 14.4 to 26.4, 16.2 to 26.7, 16.9 to 21.2 ps
      - 15.1 to 26.0, 21.0 to 35.1, 13.7 to 17.3 ps
      - 57.1 to 61.5, 43.2 to 44.3, 38.5 to 38.9 ps
+     - 53.7 to 57.3, 35.7 to 39.4, 48.8 to 49.5 ps
    * - memory leads at FF, same order
      - 6.3 to 18.2, 7.1 to 17.4, 7.4 to 13.7 ps
      - 7.3 to 16.7, 10.2 to 22.4, 5.8 to 9.6 ps
      - 32.2 to 37.1, 24.1 to 26.6, 24.0 to 24.5 ps
+     - 33.4 to 37.0, 21.0 to 25.6, 33.0 to 33.5 ps
    * - register means at SS, same order
      - 282.0, 289.2, 283.9 ps
      - 294.9, 297.3, 290.8 ps
      - 310.6, 302.8, 302.4 ps
+     - 311.5, 304.5, 303.9 ps
    * - insertion at SS, same order (limits 350, 420, 420 ps)
      - 293.4, 299.5, 289.9 ps
      - 304.9, 303.2, 301.3 ps
      - 318.6, 306.2, 305.4 ps
+     - 318.5, 308.1, 306.5 ps
    * - largest domain skew at SS (limit 80 ps)
      - 43.9 ps, ``scan_clk``
      - 41.7 ps, ``scan_clk``
      - 69.4 ps, ``clk_ref`` and ``scan_clk``
+     - 64.3 ps, ``clk_ref`` and ``scan_clk``
    * - crossing-pair skew at SS (limit 80 ps)
      - -22.2 to 15.3 ps
      - -13.3 to 14.9 ps
      - -17.3 to 16.0 ps
-   * - setup on the flow's extraction, ``func`` at SS, ``clk_ref``
-     - 
-     - +83.2 ps
-     - +92.0 ps
+     - -15.7 to 15.0 ps
+   * - sign-off setup in ``func`` at SS, hold at FF
+     - +98.5 ps, +1.9 ps
+     - +81.2 ps, +3.5 ps
+     - +103.9 ps, +5.5 ps
+     - +98.9 ps, +5.8 ps (S32)
+   * - workload power at TT (goal 143.0 mW)
+     - 142.61 mW
+     - 143.56 mW
+     - 143.01 mW
+     - 142.92 mW
 
-The branch is kept: every clock limit holds in both modes at SS and FF, the
-buffers needed on memory inputs fall from 41 to 5 and the buffers in all
-from 772 to 699 against the control. The registers end 13.6 to 28.6 ps
+H3 met the plan's test for keeping the branch: every clock limit holds in
+both modes at SS and FF, the buffers needed on memory inputs fall from 41 to
+5 and the buffers in all from 772 to 699 against the control. The registers end 13.6 to 28.6 ps
 later than S25's, less than B4's 90 ps, since no upper net of the register
 tree carries a memory pin. The domain skew of ``clk_ref`` rises to 69.4 ps,
 its memories leading by up to 61.5 ps, since the last pad came within three
@@ -230,6 +245,244 @@ stage's power recovery downsized 5,392 cells against H3's 5,052.
   clock report shift FF: within every limit
   PASS  power        3 of 3 items passed, 796 s
   figures: power_mw=142.92
+
+Release run S32
+---------------
+
+S32 is ``make signoff`` on a clean clone of the release commit ``a1819b4``
+with an empty build folder (111 min). It built and signed the grade, then
+``dme``, ran every project script on each, then the grade's checksum and
+``dme``'s compatibility with the grade. The target's status is success.
+
+::
+
+  SIGNOFF PASS dme-1229: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS dme: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  hold buffers: 710 in all, 668 needed at 7 ps (282 at 0 ps), 42 unneeded at 7 ps (5.9%): PASS, within 1000 in all and 10% unneeded
+  crossing report budget line of another period: rejected
+  grade layout: final DEF equal to release 3.1's by checksum
+  grade layout check bad input: rejected
+  PASS  frozen       4 of 4 items passed, 149 s
+  pass macro_places: 20 macros against 20 of build/dme-1229/final/dme_top.def; 0 moved or turned []; 0 in one layout only []
+  lef compare: equal, 161 pins and 1 obstruction, in the same order
+
+``dme``'s final DEF is H6's byte for byte, and its checksum is committed in
+``release_3_2_final_def.sha256``. The grade's is S30's. The crossing
+report's budget-line check rejected a copy of each level's report with its
+period changed, through make. The hold correlation of the new layout gives
+a route-stage threshold of 13.5 ps and an ECO margin of 9.5 ps over every
+endpoint and 3.0 ps over the 39,971 endpoints under 20 ps. Sign-off hold is
++5.8 ps in both modes at FF, so the ECO stage was not rerun at the
+correlation's margin. At 9.5 ps the need would be near 880 buffers, under
+the 1,000 limit, by the plan's rate of about 85 buffers per ps from 668 at
+7.0 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure of ``dme``
+     - S25 (3.0)
+     - S32 (3.2)
+   * - setup in ``func`` at SS, in ``shift`` at SS
+     - +98.5 ps, +5,574.8 ps
+     - +98.9 ps, +5,650.1 ps
+   * - hold at FF, both modes
+     - +1.9 ps
+     - +5.8 ps
+   * - worst crossing, setup at SS and hold at FF
+     - +130.5 ps, +4.6 ps
+     - +156.3 ps, +7.1 ps
+   * - IR drop, VDD and VSS
+     - 1.35%, 1.43%
+     - 1.13%, 1.45%
+   * - SLVT share
+     - 1.7%
+     - 1.8%
+   * - Liberty models against the netlist
+     - at most 0.56 ps
+     - at most 0.82 ps
+   * - scan chains
+     - 16 of 1,137 to 1,887 flops
+     - 16 of 1,137 to 1,887 flops, flush passed
+   * - farthest register from a spare flop of its clock
+     - 19.9 um
+     - 19.9 um
+   * - spare flops of another size than SDFHx1
+     - not counted
+     - 5, all still scan flops of their clocks
+
+Power and area by cell kind, from S32's sign-off beside S30's build of the
+release 3.0 layout (``make power-kinds``, whose bad input was rejected):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Power (mW), release 3.0
+     - Power (mW), release 3.2
+     - Power (mW), difference
+     - Cells, release 3.0
+     - Cells, release 3.2
+     - Cells, difference
+     - Cell area (um2), release 3.0
+     - Cell area (um2), release 3.2
+     - Cell area (um2), difference
+   * - Registers
+     - 26.58
+     - 26.61
+     - +0.03
+     - 28,013
+     - 28,013
+     - 0
+     - 10,235.8
+     - 10,240.2
+     - +4.4
+   * - Clock gates
+     - 0.14
+     - 0.12
+     - -0.02
+     - 259
+     - 259
+     - 0
+     - 79.1
+     - 79.2
+     - +0.1
+   * - Memories, Liberty power
+     - 65.11
+     - 65.11
+     - 0.00
+     - 20
+     - 20
+     - 0
+     - 5,778.9
+     - 5,778.9
+     - 0.0
+   * - Memories, fixed sign-off figures
+     - 28.40
+     - 28.40
+     - 0.00
+     -
+     -
+     -
+     -
+     -
+     -
+   * - Clock tree buffers and inverters
+     - 12.11
+     - 12.41
+     - +0.30
+     - 1,965
+     - 2,041
+     - +76
+     - 532.5
+     - 546.8
+     - +14.3
+   * - Hold buffers
+     - 0.19
+     - 0.17
+     - -0.02
+     - 714
+     - 710
+     - -4
+     - 57.2
+     - 55.2
+     - -2.0
+   * - Port buffers
+     - 0.03
+     - 0.03
+     - 0.00
+     - 157
+     - 157
+     - 0
+     - 11.5
+     - 11.5
+     - 0.0
+   * - Other buffers and inverters
+     - 2.73
+     - 2.76
+     - +0.03
+     - 24,877
+     - 25,224
+     - +347
+     - 1,263.3
+     - 1,309.2
+     - +45.9
+   * - Other logic
+     - 7.09
+     - 7.09
+     - 0.00
+     - 57,383
+     - 57,439
+     - +56
+     - 7,171.6
+     - 7,180.1
+     - +8.5
+   * - Spare flops
+     - 0.22
+     - 0.22
+     - 0.00
+     - 270
+     - 270
+     - 0
+     - 98.4
+     - 98.5
+     - +0.1
+   * - Spare gates and their ties
+     - 0.00
+     - 0.00
+     - 0.00
+     - 1,440
+     - 1,440
+     - 0
+     - 120.7
+     - 120.7
+     - 0.0
+   * - Tie cells
+     - 0.00
+     - 0.00
+     - 0.00
+     - 1,033
+     - 1,033
+     - 0
+     - 45.2
+     - 45.2
+     - 0.0
+   * - Tap cells
+     - 0.00
+     - 0.00
+     - 0.00
+     - 8,027
+     - 8,027
+     - 0
+     - 234.1
+     - 234.1
+     - 0.0
+   * - Total
+     - 142.61
+     - 142.92
+     - +0.31
+     - 124,158
+     - 124,633
+     - +475
+     - 25,628.2
+     - 25,699.6
+     - +71.4
+
+The clock tree draws 0.30 mW more. The memory branches' 52 buffers draw
+0.54 mW, and the register tree's 1,989 buffers draw 0.24 mW less than
+3.0's 1,965.
+
+Release runs S33 and S34
+------------------------
+
+S33 is ``--release`` of ``dme-1229`` and S34 of ``dme``, each on S32's build
+in S32's clone, with an output folder of its own, at four jobs.
+
+::
+
+  SIGNOFF PASS dme-1229: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+S33 took 58 min.
 
 What failed or went unchecked
 -----------------------------

@@ -611,10 +611,115 @@ the placed standard cells without taps and macros.
      - 0
      - 38,509
      - 113,790
+   * - H1, control of release 3.2, ``dme``
+     - ``release_3_2.rst``
+     - ECO stage, reports, sign-off ``slack``, ``clocks``, ``power``
+     - +81.2 (func, sign-off)
+     - 0
+     - +3.5 (func, FF)
+     - 0
+     - 0
+     - 38,509
+     - not counted
+   * - H2, first memory branch
+     - ``release_3_2.rst``
+     - ECO stage and reports, hold-buffer report failed
+     - +92.4 (func, flow)
+     - 0
+     - 7.0 or more (flow)
+     - 0
+     - 0
+     - 38,509
+     - not counted
+   * - G2, the grade with H2's scripts
+     - ``release_3_2.rst``
+     - final DEF equal to S30's
+     - as S30
+     - 0
+     - as S30
+     - 0
+     - 0
+     - 38,509
+     - 113,790
+   * - H3, branch with memory inputs left to the ECO stage
+     - ``release_3_2.rst``
+     - ECO stage, reports, sign-off ``slack``, ``clocks``, ``power``
+     - +103.9 (func, sign-off)
+     - 0
+     - +5.5 (func and shift, FF)
+     - 0
+     - 0
+     - 38,509
+     - not counted
+   * - H4, two stand-ins
+     - ``release_3_2.rst``
+     - ECO stage and reports, a clock limit over
+     - +95.7 (func, flow)
+     - 0
+     - 7.0 or more (flow)
+     - 0
+     - 0
+     - 38,509
+     - not counted
+   * - H5, small branch trees
+     - ``release_3_2.rst``
+     - ECO stage and reports, hold-buffer report failed
+     - not kept
+     - 0
+     - 7.0 or more (flow)
+     - 0
+     - 0
+     - 38,509
+     - not counted
+   * - H6, small branch leaves
+     - ``release_3_2.rst``
+     - ECO stage, reports, sign-off ``power``
+     - +91.7 (func, flow)
+     - 0
+     - 7.0 or more (flow)
+     - 0
+     - 0
+     - 38,509
+     - not counted
+   * - S32, ``make signoff`` of release 3.2
+     - ``release_3_2.rst``
+     - SIGNOFF PASS for both levels, every project script passed, the grade
+       equal to S30, ``dme`` equal to H6 and compatible with the grade
+     - +101.8 (func, grade), +98.9 (func, ``dme``)
+     - 0
+     - +5.4 (grade), +5.8 (``dme``)
+     - 0
+     - 0
+     - 38,509
+     - 113,790 and 116,586
+   * - S33, ``--release`` of ``dme-1229``
+     - ``release_3_2.rst``
+     - SIGNOFF PASS under the release bars, record included
+     - +101.8 (func)
+     - 0
+     - +5.4 (func and shift, FF)
+     - 0
+     - 0
+     - 38,509
+     - 113,790
+   * - S34, ``--release`` of ``dme``
+     - ``release_3_2.rst``
+     - see the record
+     - +98.9 (func)
+     - 0
+     - +5.8 (func and shift, FF)
+     - 0
+     - 0
+     - 38,509
+     - 116,586
 
 The lane count at first synthesis is in ``lane_count.rst``.
-``signoff.csv`` holds the figures of run S30 for ``dme-1229`` and ``dme``,
-written by the sign-off command's ``--record``; those of ``dme`` are S25's.
+``signoff.csv`` holds the figures of run S32 for ``dme-1229`` and ``dme``,
+written by the sign-off command's ``--record``; those of the grade are
+S30's. ``routed_3_2.png``, ``units_3_2.png`` and ``spares_3_2.png`` are the
+pictures of S32's final layout of ``dme``, written by
+``make record-release-pictures RELEASE_PICTURES=3_2``. H runs were made in
+build folders of their own from copies of the working tree.
 ``routed_3_1.png``, ``units_3_1.png`` and ``spares_3_1.png`` are the
 pictures of the grade's final layout, which V2 and S30 built byte for byte,
 written by ``make record-release-pictures GRADE=dme-1229

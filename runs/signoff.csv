@@ -5,19 +5,19 @@ dme,bench_taps_per_lane_cycle_one_carrier,15.687
 dme,bench_taps_per_lane_cycle_one_carrier_steady,16.023
 dme,bench_taps_per_lane_cycle_two_carriers,15.851
 dme,bench_taps_per_lane_cycle_two_carriers_steady,16.012
-dme,cell_area_um2,19615.2
+dme,cell_area_um2,19686.6
 dme,core_area_um2,38508.6
 dme,die_area_um2,39361
 dme,excepted_endpoints,4
 dme,exceptions,6
-dme,hold_slack_ns,0.001878
+dme,hold_slack_ns,0.005764
 dme,max_delays_ns,0.9042
 dme,period_ns,0.9042
-dme,power_mw,142.61
-dme,setup_slack_ns,0.098466
+dme,power_mw,142.918
+dme,setup_slack_ns,0.09891
 dme,synth_cells,103966
 dme,timed_endpoints,116107
-dme,wire_length_um,863573
+dme,wire_length_um,863971
 dme-1229,bench_cycles,127738
 dme-1229,bench_taps_per_lane_cycle,15.92
 dme-1229,bench_taps_per_lane_cycle_one_carrier,15.687
