@@ -316,7 +316,9 @@ layout, byte for byte (``make dme-layout-check``), for ``clk_ref`` at
 1105.92 MHz. ``dme-1229`` runs ``clk_ref`` at 1228.8 MHz (813.8 ps) and
 drops in for 3.0 with no change to the ports, pins and their order, the
 outline, the macros' places or the obstruction of the hand-off LEF
-(``make grade-compatibility``). The top picks one grade and takes that
+(``make grade-compatibility``, which release 3.2 replaces with
+``make dme-compatibility``, as it replaces ``make dme-layout-check`` with
+``make grade-layout-check``). The top picks one grade and takes that
 grade's GDS, LEF, netlist, parasitics, resolved constraints and Liberty
 models from its own hand-off folder, ``build/handoff`` for ``dme`` and
 ``build/dme-1229/handoff`` for the grade.

@@ -9,7 +9,10 @@ and H3 were built from the working tree in build folders of their own in
 the cache, at the pinned thread counts, and judged through the ECO stage.
 The sign-off run S32 ran on a clean clone of the release commit with an
 empty build folder, and S33 and S34 are the ``--release`` runs of the two
-levels on S32's builds.
+levels on S32's builds. ``make dme-layout-check``, which held ``dme`` to
+S25's final DEF in release 3.1 (*Release 3.1 runs*), is retired, since
+``dme`` now changes by design; ``make grade-layout-check`` holds the grade
+to S30's in its place.
 
 Runs
 ----
@@ -60,7 +63,7 @@ Runs
      - see below
    * - S33, S34
      - ``--release`` of ``dme-1229`` and ``dme`` on S32's builds
-     - see below
+     - SIGNOFF PASS for each, 29 checks under the release bars
 
 Control H1
 ----------
@@ -481,8 +484,11 @@ in S32's clone, with an output folder of its own, at four jobs.
 ::
 
   SIGNOFF PASS dme-1229: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS dme: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-S33 took 58 min.
+S33 took 58 min beside S32's ``dme`` level, and S34 82 min beside S32's
+scripts and a CI run. Both passed the record check against S32's
+``runs/signoff.csv``.
 
 What failed or went unchecked
 -----------------------------
@@ -495,6 +501,9 @@ What failed or went unchecked
 - The spare report and the scan check of H3 stopped first on stage stamps,
   when three makes ran in one build folder at once, and passed when run
   alone.
+- A CI run of the record commit ``a4f10ef``, beside S34, passed in
+  20.5 min, over CI's 20-minute aim; run alone it takes about 12 min (see
+  the README).
 - Pads after the head come in steps of about 15 ps, so the lead of each
   clock's memories is set to within that step, not to 40 ps exactly, and
   the memories of one clock differ by up to 4.9 ps.

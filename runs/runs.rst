@@ -704,7 +704,7 @@ the placed standard cells without taps and macros.
      - 113,790
    * - S34, ``--release`` of ``dme``
      - ``release_3_2.rst``
-     - see the record
+     - SIGNOFF PASS under the release bars, record included
      - +98.9 (func)
      - 0
      - +5.8 (func and shift, FF)
