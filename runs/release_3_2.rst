@@ -486,7 +486,7 @@ in S32's clone, with an output folder of its own, at four jobs.
   SIGNOFF PASS dme-1229: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
   SIGNOFF PASS dme: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-S33 took 58 min beside S32's ``dme`` level, and S34 82 min beside S32's
+S33 took 58 min beside S32's ``dme`` level, and S34 77 min beside S32's
 scripts and a CI run. Both passed the record check against S32's
 ``runs/signoff.csv``.
 
