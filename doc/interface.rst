@@ -132,7 +132,12 @@ Each subband sums ``p`` over consecutive windows of ``RSSI_WINDOW`` samples
 and the subband's window count is incremented, saturating at 65535. Neither is
 cleared by a counters clear. A window length of 0 stops the
 subband's RSSI. A change of ``RSSI_WINDOW`` drops the partial sum and restarts
-the subband's window at its next sample. A write of the value already held
+the subband's window at its next sample. Counted from the edge at which the
+write's data word moves, a sample taken at that edge or earlier falls in the
+old window and one taken 7 or more cycles later in the new, when the packets
+before the write have completed and no word but its header waits in the
+inbound queue. Between these either is allowed, and each further word waiting
+ahead of the data word adds up to 4 cycles. A write of the value already held
 changes nothing.
 
 Occupancy statistics
@@ -225,11 +230,19 @@ of its span is overwritten before the job completes: it then adds nothing,
 and the carrier's ``late_jobs`` counter is incremented. The controller avoids
 late jobs by keeping a carrier's SSB stream paused while a sweep runs on it.
 PSS work of a carrier goes ahead of its SSS candidates, and candidates go
-ahead of sweep jobs. A late PSS span counts as three late jobs, and a span
-that would start before sample 0 is late.
+ahead of sweep jobs. Each round the scheduler assigns the lanes of the next
+round, visiting the carriers in turn from the one after the carrier served
+first in the round before, with at most two spans of a carrier. A job whose
+samples are written is assigned in the first round with lanes free after the
+work ahead of it, and at most 420 ``clk_ref`` cycles after its assignment it
+has added to its entry, given its PSS result or been counted late. A late PSS
+span counts as three late jobs, and a span that would start before sample 0
+is late.
 
 A stop ends the carrier's open window and drops its queued candidates. Jobs
-already assigned to lanes still run and add. A sweep runs whether or not the
+already assigned to lanes still run and add. A window whose peak is not yet
+recorded when the stop is carried out records none, even from a PSS span
+already in the lanes. A sweep runs whether or not the
 carrier is started. A window that opens ends the PSS search of the window
 before it, whether that window is still open or its last spans are still in
 the lanes, and a peak drops the candidates of an earlier window that wait
@@ -290,12 +303,14 @@ Each inbound packet is a header word and its payload words.
      - none
 
 Fields not listed are ignored. A write of ``N`` words writes addresses
-``A`` to ``A + N - 1`` in order. A write with ``N = 0`` is malformed: the
+``A`` to ``A + N - 1`` in order. Addresses do not wrap, so a word past
+``0xFFFF`` is outside the map. A write with ``N = 0`` is malformed: the
 header alone is taken and ``malformed_packets`` is incremented. A write word
 to an address outside the map is ignored, and ``malformed_packets`` is
-incremented once for the packet. A report of an unknown kind is malformed and
-sends nothing. A header with any other opcode is unknown: it is taken alone,
-``unknown_packets`` is incremented, and the next word is read as a header.
+incremented once for the packet. A report of an unknown kind is malformed,
+sends nothing and increments ``malformed_packets``. A header with any other
+opcode is unknown: it is taken alone, ``unknown_packets`` is incremented, and
+the next word is read as a header.
 
 Align
 ~~~~~
@@ -468,8 +483,8 @@ A report is a header word followed by its payload.
 The sequence bit is 0 in the first report sent after reset and the
 complement of the previous report's bit in each later one, so a controller
 sees a lost or repeated report as two equal bits in a row. A report request
-of an unknown kind sends nothing and does not count. A counters clear leaves
-the bit as it is, and a reset in mid-run clears it, so the first report
+of an unknown kind sends nothing and leaves the sequence bit as it is, as
+does a counters clear. A reset in mid-run clears the bit, so the first report
 after that reset carries 0 again. In release 2.0 and earlier the bit is
 always 0 and the carrier field is ``[23:16]``. A controller that reads
 ``[23:16]`` as the carrier sees the carrier plus 128 times the bit.
@@ -480,23 +495,31 @@ always 0 and the carrier field is ``[23:16]``. A controller that reads
    * - Kind
      - Report
      - Words
+     - ``clk_ref`` cycles a word
      - Payload
    * - 0
      - RSRP of the carrier
      - 512
+     - 8
      - for entry ``8e + i``: sum ``[31:0]``, then ``{count, sum[47:32]}``
    * - 1
      - histograms
      - 1024
+     - 20
      - word ``64s + 32b + bin``: subband ``s``, ``b`` 0 idle and 1 busy
    * - 2
      - RSSI
      - 32
+     - 6
      - for subband ``s``: sum ``[31:0]``, then ``{window count[15:0], sum[47:32]}``
    * - 3
      - status
      - 19
+     - 8
      - the words below
+
+The rate holds while ``msg_out_ready`` is high, and an update that meets a
+read of an RSRP entry or histogram bin can slow the report.
 
 .. list-table::
    :header-rows: 1
@@ -520,6 +543,13 @@ always 0 and the carrier field is ``[23:16]``. A controller that reads
 
 Counters are 32 bits and saturate. The peak of a carrier is that of its last
 window with a peak. A counters clear zeroes the status words.
+
+A report word holds every event taken at the ports at least ``N`` ``clk_ref``
+cycles before its request header moves, and none taken after the word moves.
+Between these either is allowed. ``N`` is 5 for a dropped sample, 11 for the
+last sample of an RSSI window, 9 for the sample that completes the word of a
+DRS window's first sample, and 19 for the last sample of an energy-detect
+window, whose decision reaches the histograms.
 
 Requests on one resource
 ------------------------
@@ -624,4 +654,5 @@ edge at which the three clocks rise together.
 A sample or word offered before release is not taken. Reset clears every
 counter, configuration register, run-length state, RSSI and queue, and the
 sample counts of the buffers. It clears no RAM: the RSRP entries and
-histograms need a clear. The SSS references must be written again.
+histograms need a clear. A reset leaves their contents as they were, but an
+update in flight may be lost. The SSS references must be written again.

@@ -1893,10 +1893,13 @@ The interface specification and an untimed SystemVerilog reference model
 (``tb/``) is written from the specification and the model. Its workload run
 saturates the pool with a sweep of 32 cells over the whole buffer of every
 carrier and prints ``FIGURE taps_per_lane_cycle``, which must be at least
-15.8. A second bench (``tests/reference``) rewrites a cell's reference word
-while jobs run on that cell and checks that each job used the whole old or
-the whole new word (P1). A third bench (``tests/align``) sends align packets
-and checks each restart edge from the ports (E1, E4). Its seven runs also go
+15.8. The figure counts the sweep's taps per lane over the ``clk_ref`` cycles
+from the edge at which the sweep header moves to the edge at which the header
+of the RSRP report requested behind it moves. A second bench
+(``tests/reference``) rewrites a cell's reference word while jobs run on that
+cell and checks that each job used the whole old or the whole new word (P1).
+A third bench (``tests/align``) sends align packets and checks each restart
+edge from the ports (E1, E4). Its seven runs also go
 through the four-state simulator on the RTL and on the final netlist
 (``make align-four-state``, ``make align-four-state-netlist``). A fourth
 bench (``tests/sequence``) checks every report header in full, its sequence
