@@ -239,6 +239,17 @@ roll-in-check-bad: $(ROLL_IN_DIR)/design.json
 	grep -q header_sequence_changed $(ROLL_IN_DIR)_bad/diff.log
 	@echo "roll-in check bad input: rejected"
 
+# job allocator at every lane count
+# The allocator's unit bench runs at LANE_COUNT 6 to 10. On a copy whose room check is put back to the
+# 3-bit sum of release 3.2 it must fail at 6 and 7, where that sum wraps, and pass at 8 to 10.
+.PHONY: lanes-check lanes-check-bad
+
+lanes-check:
+	scripts/lanes_check.sh $(BUILD)/lanes_check
+
+lanes-check-bad:
+	scripts/lanes_check.sh --bad $(BUILD)/lanes_check_bad
+
 # power and area by cell kind
 # Sign-off's workload power at TT, read with the typical Liberty files, and the cell area of each kind, for
 # this build's final layout beside an earlier layout whose netlist and sign-off folder are named, for

@@ -74,7 +74,7 @@ module dme_scheduler_allocator
   // took the first lane of this one, so two busy carriers alternate
   assign carrier = rotate + visit;
   assign lanes_full = lane_next == LANE_BITS'(LANE_COUNT);
-  assign room_for_pss = (lane_next + LANE_BITS'(3)) <= LANE_BITS'(LANE_COUNT);
+  assign room_for_pss = lane_next <= LANE_BITS'(LANE_COUNT - 3);
   assign pass_allowed = (round_cycle != 7'd0) && (round_cycle <= 7'(PASS_LIMIT)) && !lanes_full;
   assign last_visit = visit == 2'd3;
 
@@ -255,6 +255,13 @@ module dme_scheduler_allocator
       if (write_sweep) begin
         staged_sweep[carrier] <= staged_sweep[carrier] + 4'd1;
       end
+    end
+  end
+
+  // lane count in range
+  always_ff @(posedge clk_ref) begin
+    if (!rst_ref) begin
+      lane_in_range: assert (lane_next <= LANE_BITS'(LANE_COUNT));
     end
   end
 

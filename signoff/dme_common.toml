@@ -41,6 +41,14 @@ files = ["tb/models/fakeregfile_128x64.v", "tb/models/fakeram7_256x32.v", "tb/mo
          "tests/sequence/dme_sequence_tb.sv"]
 plusargs = ["+test=kinds", "+test=stalled", "+test=clear", "+test=reset"]
 
+# one free lane
+# The fifth bench stages a PSS span behind five candidate or sweep jobs and checks its peak, the stop and msg_in_ready.
+[[extra_bench]]
+top = "dme_lanes_tb"
+files = ["tb/models/fakeregfile_128x64.v", "tb/models/fakeram7_256x32.v", "tb/models/synchronizer_flop.sv",
+         "tests/lanes/dme_lanes_tb.sv"]
+plusargs = ["+test=candidates", "+test=sweep"]
+
 # memories
 [[macro]]
 name = "fakeregfile_128x64"
