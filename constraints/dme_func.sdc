@@ -23,11 +23,17 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The memories have a typical view only, so their arcs get a 10% derate in place of 5%.
+# The memories have a typical view only, so their delay arcs get a 10% derate in place of 5%, and their
+# setup and hold times grow by 10%. A check arc takes -cell_check, and its early factor scales the hold
+# time itself, so it stands above 1.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x32]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram7_256x32]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram7_256x32]
 
 # functional mode
 # Hold scan low, so that the root mux passes clk_ref, the gates follow their enables and the flops take D.

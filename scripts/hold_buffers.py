@@ -657,7 +657,7 @@ def cause_report(data, kept_now):
                                                     f"{len(entry['kept'][margin])} buffers needed at {ps(margin)} "
                                                     f"({len(entry['kept'][0.0])} at 0 ps)"))
     causes.append((memory["needed"][margin],
-                   f"memory inputs, behind the memories' 50 ps hold time: {memory['inputs']} sinks, "
+                   f"memory inputs, behind the memories' 55 ps hold time with its derate: {memory['inputs']} sinks, "
                    f"{memory['buffers']} buffers, {memory['needed'][margin]} needed at {ps(margin)} "
                    f"({memory['needed'][0.0]} at 0 ps); memory clock pins leading by {MEMORY_LEAD:.0f} ps would "
                    f"remove {memory['removed'][margin]} ({memory['removed'][0.0]} at 0 ps)"))
