@@ -125,6 +125,9 @@ export ECO_TRIM = 1
 export MEMORY_CLOCK_BRANCH = 1
 export MEMORY_CLOCK_LEAD = 40
 
+# register tree leaves, sized down once the tree is built
+export CLOCK_LEAF_CELL = BUFx8_ASAP7_75t_SL
+
 # With MEMORY_HOLD_AT_ECO at 1 the route stage leaves every memory input's hold to the ECO stage.
 export MEMORY_HOLD_AT_ECO = 1
 

@@ -104,6 +104,33 @@ unset_dont_use [get_lib_cells {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}]
 clock_tree_synthesis -no_gate_clones -root_buf BUFx16f_ASAP7_75t_SL -tree_buf BUFx12f_ASAP7_75t_SL \
   -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} -max_skew 30
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+
+# register leaves
+# A tree buffer that drives no buffer and no memory takes CLOCK_LEAF_CELL in place of its BUFx12f. In
+# layout J1 the BUFx12f leaves drew 4.3 mW inside themselves, and BUFx8 leaves would have saved 1.3 mW
+# of workload power at TT. Resize before the register mean is taken, so that the memory clock lead and
+# every later repair see the slower leaves.
+set leaf_cell [[ord::get_db] findMaster $::env(CLOCK_LEAF_CELL)]
+set leaves_resized 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "BUFx12f_ASAP7_75t_SL" || ![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set leaf 1
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && ([$master isBlock] || [string match BUF* [$master getName]]
+                                   || [string match INV* [$master getName]])} {
+      set leaf 0
+      break
+    }
+  }
+  if {$leaf} {
+    $inst swapMaster $leaf_cell
+    incr leaves_resized
+  }
+}
+puts "register leaves: $leaves_resized resized to $::env(CLOCK_LEAF_CELL)"
 estimate_parasitics -placement
 
 # Rising-edge arrival of a clock at a pin at the slow corner, midway between early and late.

@@ -33,8 +33,9 @@ export HOLD_MARGIN = 7.0
 export ECO_MARGINS = 0 7.0
 export ECO_TRIM = 1
 
-# memory clock pins
-# The grade keeps the release 1.2 feed of its memory clock pins and the layout of run S30.
+# memory clock pins and tree leaves
+# The grade keeps the release 1.2 feed of its memory clock pins.
 export MEMORY_CLOCK_BRANCH = 0
+export CLOCK_LEAF_CELL = BUFx8_ASAP7_75t_SL
 export MEMORY_CLOCK_LEAD = 40
 export MEMORY_HOLD_AT_ECO = 0

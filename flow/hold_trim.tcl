@@ -4,11 +4,23 @@ set eco_dir $::env(BUILD_DIR)/eco
 set margin $::env(HOLD_MARGIN)
 set target $::env(SETUP_TARGET)
 
-# hold buffers on memory inputs
+# hold buffers on memory inputs and input ports
 # The repair names its buffers hold<number>. A chain is two or more of them in a row whose last one drives
-# memory input pins alone.
+# memory input pins alone, or whose first one is fed by an input port's buffer. In layout J3 the route
+# stage's port repair left 62 buffers beyond the need on the port chains, which the trim then had to pass by.
 proc is_hold_buffer {inst} {
   expr {$inst ne "NULL" && [regexp {^hold[0-9]+$} [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]}
+}
+
+proc is_port_buffer {inst} {
+  if {$inst eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set net [[$inst findITerm A] getNet]
+  expr {$net ne "NULL" && [llength [lmap bterm [$net getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set bterm
+  }]]}
 }
 
 proc output_net {inst} {
@@ -32,7 +44,7 @@ proc input_driver {inst} {
   return [$driver getInst]
 }
 
-proc memory_chains {} {
+proc trim_chains {} {
   set chains {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![is_hold_buffer $inst]} {
@@ -46,10 +58,18 @@ proc memory_chains {} {
       if {[$iterm isOutputSignal]} continue
       set iterm
     }]
-    if {![llength $loads] || [llength [lmap iterm $loads {
+    if {![llength $loads]} {
+      continue
+    }
+    set memory_end [expr {![llength [lmap iterm $loads {
       if {[[[$iterm getInst] getMaster] isBlock]} continue
       set iterm
-    }]]} {
+    }]]}]
+    set chain_end [expr {![llength [lmap iterm $loads {
+      if {![is_hold_buffer [$iterm getInst]]} continue
+      set iterm
+    }]]}]
+    if {!$chain_end} {
       continue
     }
     set chain [list [$inst getName]]
@@ -58,7 +78,7 @@ proc memory_chains {} {
       lappend chain [$driver getName]
       set driver [input_driver $driver]
     }
-    if {[llength $chain] >= 2} {
+    if {[llength $chain] >= 2 && ($memory_end || [is_port_buffer $driver])} {
       lappend chains $chain
     }
   }
@@ -81,7 +101,7 @@ if {$step eq "measure"} {
   set side [expr {$corner eq "FF" ? "min" : "max"}]
 
   set file [open $eco_dir/trim_${mode}_$corner.tsv w]
-  set chains [memory_chains]
+  set chains [trim_chains]
   foreach chain $chains {
     foreach name $chain {
       set output [get_pins $name/Y]
@@ -103,7 +123,7 @@ if {$step eq "measure"} {
     }
   }
   close $file
-  puts "hold trim: $mode $corner, [llength $chains] chains on memory inputs measured"
+  puts "hold trim: $mode $corner, [llength $chains] chains on memory inputs and input ports measured"
   exit
 }
 
@@ -160,7 +180,7 @@ if {$step eq "apply"} {
     }
   }
   set removed [lmap {root entry} $best {lindex $entry 0}]
-  puts "hold trim: [dict size [dict get $measured func_FF]] buffers in chains on memory inputs, [llength $removed] to remove"
+  puts "hold trim: [dict size [dict get $measured func_FF]] buffers in chains on memory inputs and input ports, [llength $removed] to remove"
   set file [open $eco_dir/trim_removed.txt w]
   puts -nonewline $file [join $removed \n]
   close $file
@@ -170,7 +190,7 @@ if {$step eq "apply"} {
 
   # Remove them and route their nets again. remove_buffers with no instance strips every buffer, so the
   # list is never empty here.
-  # The nets that stay behind reach the memory pins with new wires, so their old wires go.
+  # The nets that stay behind reach their sinks with new wires, so their old wires go.
   set sinks {}
   foreach name $removed {
     foreach iterm [[output_net [$block findInst $name]] getITerms] {
