@@ -156,6 +156,7 @@ include tools/patch.mk
 include tools/align.mk
 include tools/spares.mk
 include tools/sequence.mk
+include tools/lanes.mk
 include tools/metal.mk
 
 # compatibility with release 2.1

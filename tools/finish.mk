@@ -5,7 +5,7 @@ measure = $(LAYOUT) -threads $(REPORT_THREADS) -exit
 FINISH_INPUTS = $(STAGE_INPUTS) flow/corners.tcl flow/check_supply.tcl flow/report_timing.tcl
 FINISH_SETTINGS = $(LAYOUT_SETTINGS) ROUTE_THREADS DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_SETUP_MARGIN \
   ROUTE_SETUP_MARGIN SETUP_FLOOR ROUTE_HOLD_ERROR ROUTE_PORT_HOLD_MARGIN HOLD_MARGIN ECO_MARGINS SETUP_TARGET REPAIR_SLVT ECO_TRIM \
-  MEMORY_CLOCK_BRANCH MEMORY_CLOCK_LEAD MEMORY_HOLD_AT_ECO
+  MEMORY_CLOCK_BRANCH MEMORY_CLOCK_LEAD MEMORY_HOLD_AT_ECO CLOCK_LEAF_CELL
 FINAL = $(BUILD)/final/$(DESIGN_TOP)
 export LAYOUT_STAGE ?= final
 export CROSSING_NAMED
@@ -186,6 +186,7 @@ SIGNOFF_LEVELS = dme-1229 dme
 signoff:
 	status=0; \
 	for level in $(SIGNOFF_LEVELS); do env -u SYNTH_DIR $(MAKE) signoff-level GRADE=$$level || status=1; done; \
+	$(MAKE) lanes-check lanes-check-bad || status=1; \
 	$(MAKE) grade-layout-check grade-layout-check-bad || status=1; \
 	env -u SYNTH_DIR $(MAKE) dme-compatibility GRADE=dme || status=1; \
 	exit $$status
@@ -211,6 +212,8 @@ signoff-level:
 	$(MAKE) -j 4 align-four-state align-four-state-netlist ALIGN_NETLIST=$(FINAL).v || status=1; \
 	$(MAKE) -j 4 sequence-four-state sequence-four-state-netlist SEQUENCE_NETLIST=$(FINAL).v || status=1; \
 	$(MAKE) -j 4 sequence-base-bad || status=1; \
+	$(MAKE) -j 4 lanes-four-state lanes-four-state-netlist LANES_NETLIST=$(FINAL).v || status=1; \
+	$(MAKE) -j 2 lanes-faulty-bad || status=1; \
 	exit $$status
 
 clean-finish:
