@@ -286,23 +286,23 @@ power-kinds-bad: power-kinds-input
 	grep -E '^unit_size: .*_short\.tsv:[0-9]+: cannot read' $(KINDS_OUTPUT:.rst=_bad.log)
 	@echo "power kinds bad input: rejected"
 
-# release 3.1 layout under dme-1229
-# The grade of release 3.2 must be the layout of run S30, whose final DEF's checksum is committed in runs/.
-# A copy of the DEF with one placement changed must fail the comparison.
-RELEASE_3_1_GRADE_CHECKSUM = runs/release_3_1_grade_final_def.sha256
+# released layout of dme-1229
+# The grade's final DEF must equal that of its release layout, whose checksum is committed in runs/. A copy
+# of the DEF with one placement changed must fail the comparison.
+GRADE_CHECKSUM = runs/release_3_3_grade_final_def.sha256
 GRADE_FINAL_DEF = build/dme-1229/final/$(DESIGN_TOP).def
 checksum_equal = test "$$(sha256sum < $(1) | cut -d' ' -f1)" = "$$(cut -d' ' -f1 $(2))"
 .PHONY: grade-layout-check grade-layout-check-bad
 
 grade-layout-check:
-	$(call checksum_equal,$(GRADE_FINAL_DEF),$(RELEASE_3_1_GRADE_CHECKSUM))
-	@echo "grade layout: final DEF equal to release 3.1's by checksum"
+	$(call checksum_equal,$(GRADE_FINAL_DEF),$(GRADE_CHECKSUM))
+	@echo "grade layout: final DEF equal to the release layout's by checksum"
 
 grade-layout-check-bad:
 	mkdir -p build/layout_check
 	sed '0,/ PLACED ( \([0-9]*\) /s// PLACED ( 1\1 /' $(GRADE_FINAL_DEF) > build/layout_check/moved.def
 	test "$$(diff $(GRADE_FINAL_DEF) build/layout_check/moved.def | grep -c '^>')" = 1
-	! $(call checksum_equal,build/layout_check/moved.def,$(RELEASE_3_1_GRADE_CHECKSUM))
+	! $(call checksum_equal,build/layout_check/moved.def,$(GRADE_CHECKSUM))
 	@echo "grade layout check bad input: rejected"
 
 # compatibility of dme with the grade
