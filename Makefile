@@ -251,6 +251,30 @@ lanes-check:
 lanes-check-bad:
 	scripts/lanes_check.sh --bad $(BUILD)/lanes_check_bad
 
+# memory input slacks
+# Sign-off's hold slack at FF and setup slack at SS of every memory input pin, worst by pin kind, with the
+# pins under the repair's margin counted, for the run record. It judges no slack, as sign-off does that, but
+# fails where a session's facts are missing or a line can't be read. A copy with one memory slack made
+# unreadable must fail.
+MEMORY_TIMING ?= build/signoff/$(GRADE)/timing
+MEMORY_BAD_DIR = $(BUILD)/memory_hold_bad
+.PHONY: memory-hold memory-hold-bad
+
+memory-hold:
+	mkdir -p $(BUILD)/reports
+	python3 scripts/memory_hold.py $(MEMORY_TIMING) --margin $(HOLD_MARGIN) > $(BUILD)/reports/memory_hold.txt
+	cat $(BUILD)/reports/memory_hold.txt
+
+memory-hold-bad:
+	rm -rf $(MEMORY_BAD_DIR)
+	for session in func/FF func/SS shift/FF shift/SS; do mkdir -p $(MEMORY_BAD_DIR)/$$session; \
+	  cp $(MEMORY_TIMING)/$$session/sta.tsv $(MEMORY_BAD_DIR)/$$session/; done
+	awk -F'\t' 'BEGIN { OFS = "\t" } !done && $$1 == "slack" && $$2 == "min" && $$6 ~ /u_macro\// { $$5 = "none"; done = 1 } \
+	  { print }' $(MEMORY_TIMING)/func/FF/sta.tsv > $(MEMORY_BAD_DIR)/func/FF/sta.tsv
+	! python3 scripts/memory_hold.py $(MEMORY_BAD_DIR) --margin $(HOLD_MARGIN) > $(MEMORY_BAD_DIR)/result.log 2>&1
+	grep -q 'is no number' $(MEMORY_BAD_DIR)/result.log
+	@echo "memory hold bad input: rejected"
+
 # power and area by cell kind
 # Sign-off's workload power at TT, read with the typical Liberty files, and the cell area of each kind, for
 # this build's final layout beside an earlier layout whose netlist and sign-off folder are named, for
