@@ -203,6 +203,7 @@ signoff-level:
 	$(MAKE) handoff || status=1; \
 	$(MAKE) hold-buffers || status=1; \
 	$(MAKE) hold-correlation SIGNOFF_TIMING=build/signoff/$(GRADE)/timing || status=1; \
+	$(MAKE) memory-hold memory-hold-bad || status=1; \
 	$(MAKE) hold-buffers-bad || status=1; \
 	$(MAKE) vt-share || status=1; \
 	$(MAKE) scan-check xcheck CHECK_NETLIST=$(FINAL).v || status=1; \
