@@ -107,7 +107,7 @@ set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 
 # register leaves
 # A tree buffer that drives no buffer and no memory takes CLOCK_LEAF_CELL in place of its BUFx12f. In
-# layout J1 the BUFx12f leaves drew 4.3 mW inside themselves, and BUFx8 leaves would have saved 1.3 mW
+# layout J1 the BUFx12f leaves drew 3.3 mW inside themselves, and BUFx8 leaves would have saved 1.3 mW
 # of workload power at TT. Resize before the register mean is taken, so that the memory clock lead and
 # every later repair see the slower leaves.
 set leaf_cell [[ord::get_db] findMaster $::env(CLOCK_LEAF_CELL)]
