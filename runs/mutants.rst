@@ -148,3 +148,16 @@ patched copy, with the sequence bench as the fourth bench. It caught 29 of
 again 14, 92 and 97. The one mutant in the report unit is the push
 register's reset, caught, and no mutant was drawn in the sequence register
 or the header's bit 23. S25 drew the same set on the release commit.
+
+Release 3.3 allocator
+---------------------
+
+The source run of the release 3.3 commit, with the lanes bench as the
+fifth bench, caught 29 of 30 over all modules (96.7%) and 18 of 20 in
+control logic (90.0%), and the survivors are again 14, 92 and 97. Their
+proofs above do not rest on which lanes the allocator fills, so the mended
+room check leaves them standing. No mutant was drawn in the room check, so the mutant check says
+nothing about it. The lanes bench's failure on the 3.2 room check
+(``make lanes-faulty-bad``) and the allocator bench's failures at
+``LANE_COUNT`` 6 and 7 (``make lanes-check-bad``) are what show that the
+benches see it.

@@ -712,14 +712,99 @@ the placed standard cells without taps and macros.
      - 0
      - 38,509
      - 116,586
+   * - J1, ``dme`` from the mended RTL and derated constraints
+     - ``release_3_3.rst``
+     - sign-off ``timing``, ``power`` and ``goals``, power goal missed
+     - +101.1 (func, sign-off)
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - 38,509
+     - not counted
+   * - J2, the grade as J1
+     - ``release_3_3.rst``
+     - sign-off ``timing``, ``power`` and ``goals``, power goal missed
+     - +103.0 (func, sign-off)
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0
+     - 38,509
+     - not counted
+   * - J3, J1 with BUFx8 register leaves
+     - ``release_3_3.rst``
+     - sign-off ``timing``, ``power`` and ``goals``, hold-buffer report failed
+     - +91.0 (func, sign-off)
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 38,509
+     - not counted
+   * - J4, J2 with BUFx8 register leaves
+     - ``release_3_3.rst``
+     - sign-off ``timing``, ``power`` and ``goals``, reports passed
+     - +101.9 (func, sign-off)
+     - 0
+     - +3.3 (FF)
+     - 0
+     - 0
+     - 38,509
+     - not counted
+   * - J5, J3 with the trim over port chains
+     - ``release_3_3.rst``
+     - ECO stage and reports, kept
+     - +90.7 (func, sign-off of S36)
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 38,509
+     - not counted
+   * - J6, J4 with the trim over port chains
+     - ``release_3_3.rst``
+     - final DEF equal to J4's
+     - +101.9 (func)
+     - 0
+     - +3.3 (FF)
+     - 0
+     - 0
+     - 38,509
+     - not counted
+   * - S35, ``make signoff`` of release 3.3
+     - ``release_3_3.rst``
+     - cut off by a machine restart in the grade's sign-off
+     - not reached
+     - 0
+     - not reached
+     - 0
+     - 0
+     - 38,509
+     - not counted
+   * - S36, ``make signoff`` of ``0b890fd``
+     - ``release_3_3.rst``
+     - SIGNOFF PASS for both levels, every project script passed but the grade's spare report, DEFs equal to J4 and J5
+     - +101.9 (func, grade), +90.7 (func, ``dme``)
+     - 0
+     - +3.3 (grade), +5.6 (``dme``)
+     - 0
+     - 0
+     - 38,509
+     - 113,876 and 115,265
 
 The lane count at first synthesis is in ``lane_count.rst``.
-``signoff.csv`` holds the figures of run S32 for ``dme-1229`` and ``dme``,
-written by the sign-off command's ``--record``; those of the grade are
-S30's. ``routed_3_2.png``, ``units_3_2.png`` and ``spares_3_2.png`` are the
-pictures of S32's final layout of ``dme``, written by
-``make record-release-pictures RELEASE_PICTURES=3_2``. H runs were made in
-build folders of their own from copies of the working tree.
+``signoff.csv`` holds the figures of run S36 for ``dme-1229`` and ``dme``,
+written by the sign-off command's ``--record``; those of ``dme-eco`` are
+older. ``routed_3_3.png``, ``units_3_3.png`` and ``spares_3_3.png`` are the
+pictures of S36's final layout of ``dme``, and the same names ending in
+``_grade`` those of the grade, written by
+``make record-release-pictures RELEASE_PICTURES=3_3`` and
+``make record-release-pictures GRADE=dme-1229 RELEASE_PICTURES=3_3_grade``.
+J runs were made in build folders of their own. ``routed_3_2.png``,
+``units_3_2.png`` and ``spares_3_2.png`` are the pictures of S32's final
+layout of ``dme``. H runs were made in build folders of their own from
+copies of the working tree.
 ``routed_3_1.png``, ``units_3_1.png`` and ``spares_3_1.png`` are the
 pictures of the grade's final layout, which V2 and S30 built byte for byte,
 written by ``make record-release-pictures GRADE=dme-1229
