@@ -684,3 +684,66 @@ the first layout.
        README says that the release is not fully signed off and names each
        row.
      - the README at the release commit
+
+Release 3.3
+-----------
+
+Release 3.3 mends two faults of release 3.2 and lays out both levels anew
+(plan, Release 3.3). The rows give each fault and each finding of the new
+layouts with the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 30 28
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - G1
+     - serious
+     - At ``LANE_COUNT`` 6 and 7 the allocator's room check summed the
+       next free lane and 3 in 3 bits, so a PSS span went into a round
+       with one or two lanes free. Its last references went to lanes that
+       do not exist, the window's peak was never recorded and a stop never
+       completed, with ``msg_in_ready`` held low.
+     - The check compares the next free lane with ``LANE_COUNT - 3``, and
+       an assertion holds the count within ``LANE_COUNT``.
+     - the fifth bench (``tests/lanes``) in sign-off's bench, gatesim,
+       coverage and mutant checks and in the four-state simulator, with
+       ``make lanes-faulty-bad``; ``make lanes-check`` and
+       ``make lanes-check-bad`` at ``LANE_COUNT`` 6 to 10, in S36 and CI
+   * - G2
+     - serious
+     - The constraints derated the memories' delay arcs only, so their
+       setup and hold times stayed at the views' 50 ps while the plan and
+       the integration notes counted 55 ps.
+     - Every constraint file derates the memories' check arcs by 1.10,
+       early and late.
+     - sign-off timing of S36 with the derate in its effective
+       constraints, and ``make memory-hold`` on S36's timing facts with
+       ``make memory-hold-bad``
+   * - G3
+     - minor
+     - The new RTL and constraints, laid out with 3.2's flow, drew
+       0.07 mW over ``dme``'s goal and 0.16 mW over the grade's.
+     - Register tree leaves become BUFx8 once the tree stands.
+     - workload power of layouts J3 and J4 and of S36
+   * - G4
+     - minor
+     - With the slower leaves, the route stage's port repair left buffers
+       beyond the need on input-port chains, and ``dme``'s hold-buffer
+       report found 11.9% unneeded.
+     - The hold trim pass also trims chains fed by an input port's buffer.
+     - ``make hold-buffers`` of layout J5 and of S36
+   * - G5
+     - minor
+     - In the grade's new layout 57 registers lie 20.0 to 22.25 um from an
+       unused spare flop of their clock. The spare reach step runs at the
+       end of placement, and the tree stage's legalization then moved
+       spare flops and registers by up to 30 um.
+     - none in release 3.3, which keeps the layout. The reach step is to
+       run again at the end of the tree stage.
+     - ``make spare-report GRADE=dme-1229`` in S36, failed, and listed in
+       the sign-off configuration's pending items

@@ -350,6 +350,23 @@ memories hang on branches of their own and its registers end about 40 ps
 after them. The chain lengths and inversions and the test patterns come
 from the new netlist and its scan check (``make scan-check``).
 
+Release 3.3
+-----------
+
+Release 3.3 hands over both grades laid out anew from the mended allocator
+(interface specification, DRS windows and jobs) and the derated memory
+checks. Each keeps the ports, pins and their order, the outline, the macros'
+places and the obstruction of the hand-off LEF of 3.0
+(``make dme-compatibility`` compares ``dme`` with the grade, whose layout
+``make grade-layout-check`` holds to the release layout's checksum). Every
+cell of both levels is placed and every tree and chain built anew, so the
+top takes each grade's Liberty models, netlist, parasitics, resolved
+constraints and GDS anew from its hand-off folder, re-times its ports and
+balances its clock with them, and takes chain lengths, inversions and test
+patterns from the new netlists and their scan checks. The register tree
+leaves are smaller, which moves the insertion delay. The run record gives
+each grade's figure.
+
 Known limits
 ------------
 
@@ -358,7 +375,9 @@ Known limits
 
    * - Limit
      - What to do
-   * - The memories have typical timing views only, derated at every corner.
+   * - The memories have typical timing views only. Their delays and their
+       setup and hold times are derated by 10% at every corner, so each
+       check is 55 ps.
      - Treat every figure that rests on them as an estimate.
    * - ``rst_n`` is bounded by ``set_max_delay -ignore_clock_latency``. The
        model folds the insertion delay into its check arc, so its ``rst_n``

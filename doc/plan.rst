@@ -444,8 +444,9 @@ port shares of the specification taken outside.
      - 380 ps
      - register clock to port
 
-The SRAM views are typical only, with 218 ps access, so sign-off derates them
-by 10% at every corner. Every figure that rests on them is an estimate.
+The SRAM views are typical only, with 218 ps access, so sign-off derates
+their delays and their setup and hold times by 10% at every corner, which
+makes both checks 55 ps. Every figure that rests on them is an estimate.
 Synthesis maps to LVT. Repair may use SLVT on at most 25% of cells. Long
 paths are fixed in the RTL until placed timing at SS, with scan flops, clock
 gates, 5% OCV and uncertainty, is within 5% of the period on every clock.
@@ -1184,7 +1185,8 @@ exactly those of release 2.1. ``make roll-in-check`` compares
 ``design.json``, ``rtl/``, ``model/``, ``tb/``, ``tests/reference``,
 ``tests/align`` and ``tests/sequence`` with the patched copy of release 2.1,
 taken from commit ``00fb578``, and fails on any difference.
-``make roll-in-check-bad`` gives it a changed copy, and CI runs both. The
+``make roll-in-check-bad`` gives it a changed copy. Both last ran in CI at
+commit ``c244c32`` of release 3.2, since the allocator of 3.3 differs. The
 sequence bench is the fourth bench of ``dme``, and ``eco/sequence.patch``
 and the ``dme-eco`` configuration are gone. The metal-only stages, which
 release 2.1 last ran, stay in ``eco/`` for the next metal fix, made from the
@@ -1885,6 +1887,72 @@ The release run S32 gives ``dme``'s figures beside those of release 3.0.
 The need at 7.0 ps came to 668, below the 850 expected, because the memory
 inputs need 6 buffers where the grade's 3.0 tree needed 43.
 
+Release 3.3: job allocator and memory checks
+--------------------------------------------
+
+Release 3.3 mends the job allocator, derates the memories' setup and hold
+checks as the budgets count them, and lays out both levels anew from the
+mended RTL. The ports, pins and their order, the outline, the macros'
+places, the grid, the spare plan and the hand-off LEF with its obstruction
+stay those of release 3.0. The release run is S36, ``make signoff`` of
+commit ``0b890fd``, whose layout inputs are those of the release commit.
+
+Job allocator
+~~~~~~~~~~~~~
+
+The allocator takes a PSS span only where its three references fit in the
+round's free lanes. It compares the next free lane with ``LANE_COUNT - 3``,
+so the count never passes ``LANE_COUNT`` and no step of it can wrap in its
+``$clog2(LANE_COUNT + 1)`` bits. The assertion ``lane_in_range`` holds it
+there in simulation. The staged counts (4 bits) and the outstanding counts
+(6 bits) hold at most 10 and 30 jobs, within their widths at every allowed
+lane count.
+
+Memory checks
+~~~~~~~~~~~~~
+
+Every constraint file derates the memories' check arcs by 1.10, early for
+hold and late for setup, beside the 10% on their delay arcs. The flow's hold
+repair, its hold-buffer report and the trim pass therefore work against
+55 ps at each memory input. ``make memory-hold`` lists sign-off's hold and
+setup slack of every memory input pin by pin kind, with the pins under the
+7.0 ps repair margin counted. In S36 the worst memory hold slack is 6.2 ps
+in ``dme`` and 5.5 ps in the grade, with 4 and 31 pins under the margin
+in each mode, and every memory setup slack is 228 ps or more.
+
+Clock tree leaves and hold trim
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Once the register tree stands, every tree buffer that drives no buffer and
+no memory becomes ``CLOCK_LEAF_CELL``, a BUFx8, in place of its BUFx12f, in
+both levels. The register mean is taken after this, so the memory clock
+lead and every later repair see the slower leaves. The hold trim pass takes
+out at most one buffer of each chain whose removal keeps the 7.0 ps margin,
+on chains that end on memory inputs and on chains fed by an input port's
+buffer.
+
+Layouts
+~~~~~~~
+
+The first layouts of the new RTL and constraints, J1 and J2, with 3.2's
+flow, drew 143.07 and 156.66 mW against the goals of 143.0 and 156.5 mW.
+The 966 BUFx12f leaves of ``dme``'s tree drew 3.3 mW inside themselves,
+and BUFx8 leaves, timed on J1, would have saved 1.3 mW. J3 and J4 took the smaller
+leaves and drew 141.82 and 154.85 mW, with every clock limit held, but the
+slower leaves moved ``dme``'s register mean and its route stage's port
+repair left 62 buffers beyond the need, so its hold-buffer report found
+11.9% unneeded. J5, with the trim pass over port chains, took out 44 and
+kept 858 buffers with 7.9% unneeded. The grade's trim found nothing more to
+take, so J6 equals J4 by its DEF checksum (*Release 3.3 runs*). S36
+rebuilt J5 and J4 byte for byte by their DEF checksums.
+
+The grade's new layout misses the spare reach. The spare reach step leaves
+every register within 19.7 um of a spare flop of its clock at the end of
+placement, but the tree stage's legalization then moved spare flops and
+registers by up to 30 um, and in S36 57 of the grade's registers lie 20.0
+to 22.25 um from one. ``dme``'s farthest register lies 19.98 um from one.
+The step is to run again at the end of the tree stage in the next layout.
+
 Verification
 ------------
 
@@ -1907,8 +1975,15 @@ bit included (Release 2.1). Its four runs go through the four-state
 simulator on the RTL and on the final netlist too
 (``make sequence-four-state``, ``make sequence-four-state-netlist``), and
 must fail on the release 2.0 RTL, whose bit 23 is always 0
-(``make sequence-base-bad``). It is the fourth bench of the sign-off
-configuration, beside the three above. The sign-off command runs the four
+(``make sequence-base-bad``). A fifth bench (``tests/lanes``) stages a PSS
+span behind five candidate or sweep jobs over every phase of the round and
+checks the window's peak, each stop and ``msg_in_ready`` (Release 3.3). Its
+two runs go through the four-state simulator on the RTL and on the final
+netlist (``make lanes-four-state``, ``make lanes-four-state-netlist``), and
+must fail with the allocator's 3.2 room check (``make lanes-faulty-bad``).
+The allocator's own bench runs at ``LANE_COUNT`` 6 to 10
+(``make lanes-check``) and must fail at 6 and 7 on that check
+(``make lanes-check-bad``). The sign-off command runs the five
 benches on the RTL and on the netlists,
 coverage and mutants, and judges equivalence, crossings, timing in both
 modes at SS and FF, the layout, the grid and the decks.
