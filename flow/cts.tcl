@@ -185,6 +185,7 @@ allow_slvt 0
 
 # detailed placement
 detailed_placement
+source $flow_dir/spare_reach.tcl
 optimize_mirroring
 check_placement -verbose
 set cells_legal 1

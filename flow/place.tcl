@@ -46,7 +46,6 @@ allow_slvt 0
 # detailed placement
 detailed_placement
 source $flow_dir/spare_reach.tcl
-detailed_placement
 optimize_mirroring
 check_placement -verbose
 set cells_legal 1

@@ -98,6 +98,7 @@ repair_timing -hold -hold_margin -$::env(ROUTE_HOLD_ERROR) -setup_margin $setup_
 unset_path_exceptions -hold -from [all_inputs -no_clocks]
 unset_path_exceptions -hold -to $memories
 detailed_placement
+source $flow_dir/spare_reach.tcl
 check_placement -verbose
 global_route -end_incremental
 
