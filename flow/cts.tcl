@@ -67,9 +67,12 @@ if {$memory_branch} {
     -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} -max_skew 10
 
   # lead in the balance
-  # The register tree is balanced against the time behind each head. Three tree buffers after the head,
-  # about 45 ps at SS, stand for the lead while the tree is built and are taken out after it, so that the
-  # registers end later than the memories by about the lead.
+  # The register tree is balanced against the time behind each head. Four tree buffers after the head,
+  # about 59 ps at SS, stand for the lead while the tree is built and are taken out after it, so that the
+  # registers end later than the memories by about that time. Pads after the head then take the lead
+  # down to MEMORY_CLOCK_LEAD. Three stand-ins, about 44 ps, gave leads of only 32.4 to 40.5 ps without a
+  # pad in run S36, since the balance and the smaller branch leaves lose about 10 ps of it.
+  set stand_ins 4
   proc branch_nets {net} {
     set nets [list [$net getName]]
     foreach iterm [$net getITerms] {
@@ -85,7 +88,7 @@ if {$memory_branch} {
   dict for {clock entry} $branch_heads {
     lassign $entry head gate location
     set lead_pads {}
-    for {set index 0} {$index < 3} {incr index} {
+    for {set index 0} {$index < $stand_ins} {incr index} {
       set name memory_clock_lead_${clock}_
       set pad [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [[$head findITerm Y] getNet] -location $location \
         -buffer_name $name -net_name $name]
@@ -142,11 +145,13 @@ proc clock_arrival {iterm clock} {
   return [expr {($early + $late) / 2.0}]
 }
 
-# mean register arrival
+# mean and latest register arrival
 set register_mean {}
+set register_latest {}
 foreach clock {clk_ref clk_div2 clk_div4} {
   set total 0.0
   set count 0
+  set latest 0.0
   foreach pin [all_registers -clock $clock -rise_clock $clock -clock_pins] {
     if {[get_property [get_lib_cells -of_objects [$pin instance]] is_macro]} {
       continue
@@ -154,10 +159,12 @@ foreach clock {clk_ref clk_div2 clk_div4} {
     set arrival [clock_arrival [sta::sta_to_db_pin $pin] $clock]
     if {$arrival ne ""} {
       set total [expr {$total + $arrival}]
+      set latest [expr {max($latest, $arrival)}]
       incr count
     }
   }
   dict set register_mean $clock [expr {$total / $count}]
+  dict set register_latest $clock $latest
 }
 
 # memory clock pins

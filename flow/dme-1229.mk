@@ -1,7 +1,7 @@
-# The 1228.8 MHz grade keeps the floorplan, pins, spares and scan plan of dme. Its settings follow the
-# baseline of the release 3.0 layout timed at 813.8 ps, in the plan's Release 3.1 section. Each of its
-# own values is a plain assignment, since the top make exports dme's values into the grade's make, and a
-# default would take those.
+# The 1228.8 MHz grade keeps the floorplan, pins, spares, scan plan and memory clock branch of dme. Its
+# settings follow the baseline of the release 3.0 layout timed at 813.8 ps, in the plan's Release 3.1
+# section. Each of its own values is a plain assignment, since the top make exports dme's values into
+# the grade's make, and a default would take those.
 
 # libraries
 # Synthesis still maps to LVT. The setup repairs after the tree and on global routes may also take SLVT
@@ -32,10 +32,3 @@ export ROUTE_PORT_HOLD_MARGIN = -4
 export HOLD_MARGIN = 7.0
 export ECO_MARGINS = 0 7.0
 export ECO_TRIM = 1
-
-# memory clock pins and tree leaves
-# The grade keeps the release 1.2 feed of its memory clock pins.
-export MEMORY_CLOCK_BRANCH = 0
-export CLOCK_LEAF_CELL = BUFx8_ASAP7_75t_SL
-export MEMORY_CLOCK_LEAD = 40
-export MEMORY_HOLD_AT_ECO = 0

@@ -64,15 +64,20 @@ puts "memory branch: $leaves_resized leaves resized to BUFx6f"
 
 # pads to the lead
 # A head on the root gate's net reaches its memories earlier than the balance put them. Pad each
-# branch after its head, one tree buffer at a time, while its memories lead the register mean by more
-# than MEMORY_CLOCK_LEAD and three quarters of the last pad's delay.
-proc branch_lead {clock} {
-  set iterms [dict get $::memory_groups $clock]
-  set total 0.0
-  foreach iterm $iterms {
-    set total [expr {$total + [clock_arrival $iterm $clock]}]
+# branch after its head, one tree buffer at a time, while its earliest-led memory would still lead the
+# register mean by MEMORY_CLOCK_LEAD and a hand of 2 ps after one more pad of the last pad's delay. The
+# hand covers the routed branch, whose memory leads came 1.3 ps under to 3.6 ps over the estimate here
+# in run S36.
+# The memories count in their clock's skew, from the latest register to the earliest memory, which the
+# clock report holds to 80 ps. Pad a branch also while that skew stands over 70 ps, even below the lead.
+# Without it the grade's clk_ref memories led by 51.1 to 54.4 ps here in layout M2, and its clk_ref skew
+# came to 80.7 ps after routing.
+proc branch_leads {clock} {
+  set leads {}
+  foreach iterm [dict get $::memory_groups $clock] {
+    lappend leads [expr {[dict get $::register_mean $clock] - [clock_arrival $iterm $clock]}]
   }
-  expr {[dict get $::register_mean $clock] - $total / [llength $iterms]}
+  list [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]
 }
 
 set memory_groups {}
@@ -80,25 +85,27 @@ foreach entry [memory_clock_pins $block] {
   lassign $entry iterm clock
   dict lappend memory_groups $clock $iterm
 }
-set lead $::env(MEMORY_CLOCK_LEAD)
+set lead [expr {$::env(MEMORY_CLOCK_LEAD) + 2.0}]
+set skew_bound 70.0
 estimate_parasitics -placement
 set branch_state {}
 dict for {clock entry} $branch_heads {
-  dict set branch_state $clock [list [branch_lead $clock] [dict get $pad_delay $clock] 0 1]
+  dict set branch_state $clock [list {*}[branch_leads $clock] [dict get $pad_delay $clock] 0 1]
 }
 for {set pass 1} {$pass <= 8} {incr pass} {
   set added 0
   dict for {clock state} $branch_state {
-    lassign $state clock_lead step count open
-    if {!$open || $clock_lead - $lead < 0.75 * $step} {
-      dict set branch_state $clock [list $clock_lead $step $count 0]
+    lassign $state least greatest step count open
+    set skew [expr {[dict get $register_latest $clock] - [dict get $register_mean $clock] + $greatest}]
+    if {!$open || ($least - $step < $lead && $skew <= $skew_bound)} {
+      dict set branch_state $clock [list $least $greatest $step $count 0]
       continue
     }
     lassign [dict get $branch_heads $clock] head gate location
     set name memory_clock_pad_${clock}_
     insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [[$head findITerm Y] getNet] -location $location \
       -buffer_name $name -net_name $name
-    dict set branch_state $clock [list $clock_lead $step [incr count] 1]
+    dict set branch_state $clock [list $least $greatest $step [incr count] 1]
     incr added
   }
   if {!$added} {
@@ -106,10 +113,10 @@ for {set pass 1} {$pass <= 8} {incr pass} {
   }
   estimate_parasitics -placement
   dict for {clock state} $branch_state {
-    lassign $state clock_lead step count open
+    lassign $state least greatest step count open
     if {$open} {
-      set new_lead [branch_lead $clock]
-      dict set branch_state $clock [list $new_lead [expr {max($clock_lead - $new_lead, 1.0)}] $count 1]
+      lassign [branch_leads $clock] new_least new_greatest
+      dict set branch_state $clock [list $new_least $new_greatest [expr {max($least - $new_least, 1.0)}] $count 1]
     }
   }
 }
@@ -119,9 +126,10 @@ proc memory_lead {iterm clock} {
 }
 
 dict for {clock iterms} $memory_groups {
-  lassign [dict get $branch_state $clock] clock_lead step count
-  puts [format "memory branch %-9s register mean %5.1f ps, lead %4.1f ps with %d pads, last pad %4.1f ps, balance pads %4.1f ps each" \
-    $clock [dict get $register_mean $clock] $clock_lead $count $step [dict get $pad_delay $clock]]
+  lassign [dict get $branch_state $clock] least greatest step count
+  puts [format "memory branch %-9s register mean %5.1f ps, latest %5.1f ps, leads %4.1f to %4.1f ps with %d pads, last pad %4.1f ps, stand-ins %4.1f ps each" \
+    $clock [dict get $register_mean $clock] [dict get $register_latest $clock] $least $greatest $count $step \
+    [dict get $pad_delay $clock]]
   foreach iterm $iterms {
     puts [format "memory clock %-64s %-9s %5.1f ps before its registers" \
       [get_full_name [sta::db_to_sta_pin $iterm]] $clock [memory_lead $iterm $clock]]
