@@ -23,7 +23,8 @@ gds: $(FINAL).gds
 route-picture: $(FINAL).png
 unit-picture: $(FINAL)_units.png
 
-$(STAMP_DIR)/cts: $(BUILD)/place/$(DESIGN_TOP).odb $(FINISH_INPUTS) flow/cts.tcl flow/memory_feed.tcl flow/memory_branch.tcl FORCE
+$(STAMP_DIR)/cts: $(BUILD)/place/$(DESIGN_TOP).odb $(FINISH_INPUTS) flow/cts.tcl flow/memory_feed.tcl flow/memory_branch.tcl \
+  flow/spare_reach.tcl FORCE
 	$(call stamp,$(FINISH_SETTINGS))
 
 $(BUILD)/cts/$(DESIGN_TOP).odb: $(STAMP_DIR)/cts
@@ -32,7 +33,8 @@ $(BUILD)/cts/$(DESIGN_TOP).odb: $(STAMP_DIR)/cts
 	grep -h "memory clock" $(@D)/cts.log | sort -n -k5 | sed -n '1p;$$p'
 	cat $(@D)/timing.rpt
 
-$(STAMP_DIR)/route: $(BUILD)/cts/$(DESIGN_TOP).odb $(FINISH_INPUTS) flow/route.tcl flow/port_buffers.tcl flow/power_recovery.tcl FORCE
+$(STAMP_DIR)/route: $(BUILD)/cts/$(DESIGN_TOP).odb $(FINISH_INPUTS) flow/route.tcl flow/port_buffers.tcl flow/power_recovery.tcl \
+  flow/spare_reach.tcl FORCE
 	$(call stamp,$(FINISH_SETTINGS))
 
 $(BUILD)/route/$(DESIGN_TOP).odb: $(STAMP_DIR)/route
