@@ -313,7 +313,7 @@ power-kinds-bad: power-kinds-input
 # released layout of dme-1229
 # The grade's final DEF must equal that of its release layout, whose checksum is committed in runs/. A copy
 # of the DEF with one placement changed must fail the comparison.
-GRADE_CHECKSUM = runs/release_3_3_grade_final_def.sha256
+GRADE_CHECKSUM = runs/release_3_4_grade_final_def.sha256
 GRADE_FINAL_DEF = build/dme-1229/final/$(DESIGN_TOP).def
 checksum_equal = test "$$(sha256sum < $(1) | cut -d' ' -f1)" = "$$(cut -d' ' -f1 $(2))"
 .PHONY: grade-layout-check grade-layout-check-bad
