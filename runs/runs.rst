@@ -792,11 +792,97 @@ the placed standard cells without taps and macros.
      - 0
      - 38,509
      - 113,876 and 115,265
+   * - M1, ``dme`` with the spare reach after every stage and four stand-ins
+     - ``release_3_4.rst``
+     - final stage, clock, spare and hold-buffer reports passed
+     - +91.2 (func, flow)
+     - 0
+     - 0 (FF, flow)
+     - 0
+     - 0
+     - 38,509
+     - not counted
+   * - M2, the grade as M1, on the memory branch
+     - ``release_3_4.rst``
+     - final stage, ``clk_ref`` skew 80.7 ps in ``shift`` at SS, over 80
+     - +93.6 (func, flow)
+     - 0
+     - 0 (FF, flow)
+     - 0
+     - 0
+     - 38,509
+     - not counted
+   * - M3, M2 with the skew bound on the pads, in another folder
+     - ``release_3_4.rst``
+     - final stage, clock, spare and hold-buffer reports passed
+     - +92.1 (func, flow)
+     - 0
+     - 0 (FF, flow)
+     - 0
+     - 0
+     - 38,509
+     - not counted
+   * - M4, M1 with the skew bound
+     - ``release_3_4.rst``
+     - final stage, the same pads and reports as M1, sign-off ``timing``, ``power`` and ``ir`` passed
+     - +103.6 (func, sign-off)
+     - 0
+     - +4.1 (FF)
+     - 0
+     - 0
+     - 38,509
+     - not counted
+   * - M5, M3 in the grade's own folder
+     - ``release_3_4.rst``
+     - final DEF equal to M3's, sign-off ``timing``, ``power`` and ``ir`` passed
+     - +90.3 (func, sign-off)
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - 38,509
+     - not counted
 
+   * - M6, M4 with the spare reach by each register's own clock
+     - ``release_3_4.rst``
+     - placement, the step moved the same spare flops in every pass: stopped
+     - not reached
+     - 0
+     - not reached
+     - not routed
+     - not routed
+     - 38,509
+     - not counted
+   * - M7, the grade as M6
+     - ``release_3_4.rst``
+     - placement, as M6: stopped
+     - not reached
+     - 0
+     - not reached
+     - not routed
+     - not routed
+     - 38,509
+     - not counted
+   * - S37, ``make signoff`` of release 3.4, ``25f98ce``
+     - ``release_3_4.rst``
+     - SIGNOFF PASS for both levels, every project script passed, DEFs equal to M4 and M5
+     - +90.3 (func, grade), +103.6 (func, ``dme``)
+     - 0
+     - +5.1 (grade), +4.1 (``dme``)
+     - 0
+     - 0
+     - 38,509
+     - 113,537 and 115,574
 The lane count at first synthesis is in ``lane_count.rst``.
-``signoff.csv`` holds the figures of run S36 for ``dme-1229`` and ``dme``,
+``signoff.csv`` holds the figures of run S37 for ``dme-1229`` and ``dme``,
 written by the sign-off command's ``--record``; those of ``dme-eco`` are
-older. ``routed_3_3.png``, ``units_3_3.png`` and ``spares_3_3.png`` are the
+older. ``routed_3_4.png``, ``units_3_4.png`` and ``spares_3_4.png`` are the
+pictures of S37's final layout of ``dme``, and the same names ending in
+``_grade`` those of the grade, written by
+``make record-release-pictures RELEASE_PICTURES=3_4`` and
+``make record-release-pictures GRADE=dme-1229 RELEASE_PICTURES=3_4_grade``.
+M runs were made in the working tree's build folder, M3 in one of its own.
+``routed_3_3.png``, ``units_3_3.png`` and ``spares_3_3.png`` are the
 pictures of S36's final layout of ``dme``, and the same names ending in
 ``_grade`` those of the grade, written by
 ``make record-release-pictures RELEASE_PICTURES=3_3`` and
