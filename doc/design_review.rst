@@ -743,7 +743,63 @@ layouts with the test or run that covers it.
        unused spare flop of their clock. The spare reach step runs at the
        end of placement, and the tree stage's legalization then moved
        spare flops and registers by up to 30 um.
-     - none in release 3.3, which keeps the layout. The reach step is to
-       run again at the end of the tree stage.
-     - ``make spare-report GRADE=dme-1229`` in S36, failed, and listed in
-       the sign-off configuration's pending items
+     - none in release 3.3, which keeps the layout. Mended in release 3.4
+       (row H1).
+     - ``make spare-report GRADE=dme-1229`` in S36, failed
+
+Release 3.4
+-----------
+
+Release 3.4 mends two findings on the layouts of release 3.3 and lays out
+both levels anew (plan, Release 3.4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 30 28
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - H1
+     - minor
+     - The setup repair of the tree stage may place cells again, and in
+       the grade's layout of 3.3 it moved spare flops by up to 28.8 um
+       after the spare reach step, which ran at the end of placement only.
+     - The reach step runs after the last legalization of placement, the
+       tree stage and the route stage, and measures again after each of
+       its own legalizations.
+     - ``make spare-report`` on both levels in S37
+   * - H2
+     - minor
+     - The three stand-ins of ``dme``'s branches left its memories 32.4 to
+       40.5 ps ahead of the register mean at the tree stage with no pad,
+       and a pad can only take a lead down.
+     - Four stand-ins, and a pad only while the earliest-led memory keeps
+       the lead and 2 ps.
+     - ``make clock-report`` in S37, every memory of ``dme`` 45.0 ps or
+       more ahead at SS
+   * - H3
+     - minor
+     - The grade's feed of release 1.2 gave leads of 12.8 to 30.6 ps. The
+       grade on the branch alone, in layout M2, led its ``clk_ref``
+       memories by up to 55.7 ps and its ``clk_ref`` skew came to 80.7 ps.
+     - The grade takes the branch, and a branch is also padded while its
+       clock's skew from the latest register to the earliest memory stands
+       over 70 ps.
+     - ``make clock-report GRADE=dme-1229`` in M2 (over) and in S37, every
+       clock limit held and leads of 38.4 to 44.7 ps at SS; the 1.6 ps
+       short of 40 ps stays in the pending items
+   * - H4
+     - minor
+     - The spare reach step lists a clock's registers by the timer's
+       register list for that clock, which for ``clk_ref`` also holds every
+       divided-clock register and spare flop, so it measures a ``clk_ref``
+       register to a spare flop of any clock and its 0.3 um in hand does
+       not hold there.
+     - none in release 3.4. A step that takes each register's own clock
+       and moves flops by whole sites and rows did not settle in trials M6
+       and M7, since the legalization put a few flops back.
+     - ``make spare-report`` on both levels in S37, which takes each
+       register's own clock and passed (19.9 and 19.8 um)

@@ -367,6 +367,21 @@ patterns from the new netlists and their scan checks. The register tree
 leaves are smaller, which moves the insertion delay. The run record gives
 each grade's figure.
 
+Release 3.4
+-----------
+
+Release 3.4 hands over both grades laid out anew with the RTL and
+constraints of 3.3. Each keeps the ports, pins and their order, the outline,
+the macros' places and the obstruction of the hand-off LEF of 3.0, checked
+as in 3.3. The grade's memory clock pins now hang on a branch of each
+clock's own, as ``dme``'s do, and on both levels the registers end later
+after the memories than in 3.3, so the insertion delay and the memory read
+and write timing change. The top takes each grade's Liberty models,
+netlist, parasitics, resolved constraints and GDS anew from its hand-off
+folder, re-times its ports and balances its clock with them, and takes
+chain lengths, inversions and test patterns from the new netlists and their
+scan checks. The run record gives each grade's figures.
+
 Known limits
 ------------
 

@@ -1796,8 +1796,9 @@ each divided clock on its one gate. The tree stage (``flow/cts.tcl``,
 
 #. Each branch gets a balanced tree of its own, from its head to its
    memories.
-#. Three tree buffers after each head stand for the lead, about 45 ps at
-   SS, and the branches are left out of the register tree.
+#. Tree buffers after each head stand for the lead, three of about 45 ps
+   at SS in 3.2 and 3.3 and four of about 59 ps from 3.4 on, and the
+   branches are left out of the register tree.
 #. The register tree is built. It balances against the time behind each
    head, so the registers end later than the memories by about the
    stand-in delay.
@@ -1805,9 +1806,10 @@ each divided clock on its one gate. The tree stage (``flow/cts.tcl``,
    net where the tree had hung its input on a leaf.
 #. Each leaf of a branch tree, one per memory clock pin, becomes a BUFx6f
    in place of its BUFx12f.
-#. Tree buffers are added after each head, one at a time, until its
-   memories lead the register mean by ``MEMORY_CLOCK_LEAD``, 40 ps, within
-   three quarters of a buffer's delay.
+#. Tree buffers are added after each head, one at a time. In 3.2 and 3.3
+   they went in until the memories' mean lead over the register mean came
+   within three quarters of a buffer's delay of ``MEMORY_CLOCK_LEAD``,
+   40 ps. From 3.4 on the rule is that of Release 3.4, Memory clock lead.
 
 A control layout, H1, with the 3.2 hold settings and 3.0's tree came first.
 Each branch trial, at most three, ran through the ECO stage and was judged
@@ -1946,12 +1948,92 @@ kept 858 buffers with 7.9% unneeded. The grade's trim found nothing more to
 take, so J6 equals J4 by its DEF checksum (*Release 3.3 runs*). S36
 rebuilt J5 and J4 byte for byte by their DEF checksums.
 
-The grade's new layout misses the spare reach. The spare reach step leaves
-every register within 19.7 um of a spare flop of its clock at the end of
-placement, but the tree stage's legalization then moved spare flops and
-registers by up to 30 um, and in S36 57 of the grade's registers lie 20.0
-to 22.25 um from one. ``dme``'s farthest register lies 19.98 um from one.
-The step is to run again at the end of the tree stage in the next layout.
+The grade's layout of 3.3 left 57 registers over 20.0 um from a spare flop
+of their clock, and both levels' memory clock leads fell short of 3.2's.
+Release 3.4 mends both.
+
+Release 3.4: spare reach and memory clock lead
+----------------------------------------------
+
+Release 3.4 lays out both levels anew from the RTL and constraints of 3.3
+with two changes to the tree and route stages. The ports, pins and their
+order, the outline, the macros' places, the grid, the spare plan and the
+hand-off LEF with its obstruction stay those of release 3.0. The release run
+is S37, ``make signoff`` of commit ``25f98ce``.
+
+Spare reach
+~~~~~~~~~~~
+
+``flow/spare_reach.tcl`` runs after the last legalization of every stage
+that moves cells, which are placement, the tree stage and the route stage.
+It moves the nearest spare flop of a register's clock towards any register
+more than 19.7 um from one, legalizes, and measures again, for up to four
+passes. The setup repairs of the tree and route stages may place cells
+again, so the step comes after them. The ECO stage moves only the cells that
+it adds, and the trim and final stages move none, so the reach holds in the
+final layout. The spare report judges it there.
+
+The step falls short in one way. It takes the registers of a clock from the
+timer's register list by clock, and in the flow's constraints the divided
+clocks are generated from ``clk_ref``, so it measures a ``clk_ref``
+register to the nearest spare flop of any clock. Its 0.3 um in hand is
+therefore kept for the ``clk_div2`` and ``clk_div4`` registers only. The
+spare report takes each register's own clock, and in S37 the farthest
+register lies 19.9 um from a spare flop of its clock on ``dme`` and 19.8 um
+on the grade. Trials M6 and M7 took each register's own clock in the step,
+but the legalization put a few moved spare flops back where they stood in
+every pass, so the step stays as it is and the fix is left to a later
+release.
+
+Memory clock lead
+~~~~~~~~~~~~~~~~~
+
+Both levels hang their memory clock pins on the branches of release 3.2
+(Memory branch), and the grade leaves the feed of release 1.2. The grade
+also takes ``dme``'s ``MEMORY_HOLD_AT_ECO``. Four tree buffers stand for the
+lead while the register tree is built, since the balance and the branch's
+BUFx6f leaves lose about 10 ps of what the stand-ins give. The head of each
+branch is then padded, one tree buffer at a time, by two rules.
+
+#. A pad goes in while the branch's earliest-led memory would still lead the
+   register mean by ``MEMORY_CLOCK_LEAD`` and 2 ps after one more pad. The
+   2 ps cover the change from placement estimates to routed wires.
+#. A pad also goes in while the clock's skew, from its latest register to
+   its earliest memory, stands over 70 ps on the estimate, since the clock
+   report counts the memories in the domain skew and holds it to 80 ps.
+
+The second rule takes precedence over the lead. The grade's ``clk_ref``
+memories led by up to 54 ps before their pad, with the latest register
+20 ps after the mean, so they take one pad and lead by 38.4 to 41.9 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory clock lead at SS
+     - ``dme``, 3.3
+     - ``dme``, 3.4
+     - grade, 3.3
+     - grade, 3.4
+   * - ``clk_ref``
+     - 40.5 to 44.1 ps
+     - 45.6 to 49.0 ps
+     - 12.8 to 30.6 ps
+     - 38.4 to 41.9 ps
+   * - ``clk_div2``
+     - 31.9 to 33.5 ps
+     - 45.0 to 46.5 ps
+     - 19.7 to 29.1 ps
+     - 42.1 to 44.7 ps
+   * - ``clk_div4``
+     - 36.5 to 36.9 ps
+     - 52.1 to 52.4 ps
+     - 13.5 to 15.5 ps
+     - 42.0 to 42.5 ps
+
+The figures of 3.3 are S36's and those of 3.4 come from layouts M4 and M5,
+which S37 rebuilt byte for byte. ``dme`` meets the plan's 40 ps at every
+memory. The grade's ``clk_ref`` memories stay up to 1.6 ps short of it, and
+the item stays open in the sign-off configuration's pending items.
 
 Verification
 ------------
