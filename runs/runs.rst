@@ -873,6 +873,7 @@ the placed standard cells without taps and macros.
      - 0
      - 38,509
      - 113,537 and 115,574
+
 The lane count at first synthesis is in ``lane_count.rst``.
 ``signoff.csv`` holds the figures of run S37 for ``dme-1229`` and ``dme``,
 written by the sign-off command's ``--record``; those of ``dme-eco`` are
